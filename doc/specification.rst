@@ -62,13 +62,13 @@ this definition and by the four-pass radix sort, and the two must agree.
 Every macro is an ASAP7 platform macro behind a wrapper that also holds its
 chip and write enables off while ``test_mode`` is 1. The table lists them.
 
-===============================  ==================  =============  =========  ====  ====  =====
-wrapper                          macro               size (um)      ports      frame pass  total
-===============================  ==================  =============  =========  ====  ====  =====
-bwt_ram_256x128                  fakeram_256x128     16.72 x 84.0   1RW        2     2     10
-bwt_regfile_128x64               fakeregfile_128x64  8.36 x 33.6    1R1W mask  8     8     40
-bwt_ram_256x32                   fakeram7_256x32     8.36 x 42.0    1RW        0     1     4
-===============================  ==================  =============  =========  ====  ====  =====
+===============================  ==================  =============  =========  =====  ====  =====
+wrapper                          macro               size (um)      ports      frame  pass  total
+===============================  ==================  =============  =========  =====  ====  =====
+bwt_ram_256x128                  fakeram_256x128     16.72 x 84.0   1RW        2      2     10
+bwt_regfile_128x64               fakeregfile_128x64  8.36 x 33.6    1R1W mask  8      8     40
+bwt_ram_256x32                   fakeram7_256x32     8.36 x 42.0    1RW        0      1     4
+===============================  ==================  =============  =========  =====  ====  =====
 
 Every macro reads synchronously. Its output is valid in the cycle after the
 read and is captured into a holding register in that cycle, so a stage that
@@ -445,3 +445,150 @@ two-flop synchronizer, the core executes the access once on its rising edge and
 raises an acknowledge level, which crosses back by a two-flop synchronizer. The
 held request fields and the read data are stable while the level that qualifies
 them crosses. The handshake recovers from a reset of either side alone.
+
+10 Floorplan
+============
+
+10.1 Top
+--------
+
+The top is an L-shaped block. Its bounding box is 1.5 times as wide as it is
+high, and the northeast quarter belongs to the entropy coder. Positions below
+are fractions of the full width ``W`` and height ``H``, with the spine channel
+of width ``s`` between the bottom row and the upper half. The table lists the
+regions.
+
+===================  ==============================  ================================================
+region               place                           contents
+===================  ==============================  ================================================
+bottom row           y 0 to H/2 - s, four slots      u_pass0, u_pass1, u_pass2, u_pass3, west to east
+spine                y H/2 - s to H/2, full width    stations, output buffer, clock H-tree
+northwest, east      against the notch's west edge   u_frame
+northwest, west      on the west edge                register port, ingest buffer, reset synchronizers
+northeast quarter    \-                              entropy coder, no placement or routing
+===================  ==============================  ================================================
+
+The chain runs west to east along the spine. The return from pass 3 to the
+frame is the longest hop, about 260 um, and like every hop it has one station at
+mid-hop. Ingest, the register port and the scan ports are on the west edge. The
+output buffer sits in the spine at the notch's inner corner, and the ``m_axis``
+pins are on the notch's west edge just above that corner, beside the frame's
+``out_*`` pins. The clock enters at the middle of the south edge, between
+``u_pass1`` and ``u_pass2``.
+
+10.2 Sizes
+----------
+
+The first sizes come from the macro areas and the planned cell counts at 54%
+utilization, with 0.10 um2 a cell and 0.36 um2 a scan flop of the pointer file.
+The table gives them. The outlines are set finally from the first synthesis, and
+the growth from scan netlist to route (8 to 24% on this platform) is kept inside
+the partitions.
+
+=========  ===============  ================  ==============================
+block      macro area um2   outline um        notes
+=========  ===============  ================  ==============================
+bwt_pass   5,407            115 x 140         2 block copies, 8 order banks, 1 bucket-start macro
+bwt_frame  5,056            100 x 145         2 block copies, 8 order banks
+bwt_top    \-               495 x 330 (box)   s = 20 um, plain channels 10 um
+=========  ===============  ================  ==============================
+
+A slot of the bottom row is ``W / 4`` = 124 um wide, which leaves a 9 um
+channel between 115 um passes, and the row is ``H / 2 - s`` = 145 um high for
+140 um passes. Plain channels between partitions are at most 12 um.
+
+10.3 Partitions
+---------------
+
+A pass is placed at R0 with its link and clock pins on the north edge,
+``up_*`` in the west half and ``dn_*`` in the east half, and its clock pin at the
+centre of that edge. The frame has its links and clock pin on the south edge and
+its ``out_*`` pins at the southeast corner. Every macro has its pins on its west
+edge (M4), so each macro faces its pin edge to the logic that drives it.
+Partitions route to M6 and have their supply pins on M6. The top routes to M7,
+and M8 and M9 carry its supply mesh.
+
+11 Clock
+========
+
+11.1 Structure
+--------------
+
+The core clock is one balanced tree from the south-edge entry. A trunk runs up
+the channel between ``u_pass1`` and ``u_pass2`` to a hub in the spine, and an
+H-tree along the spine reaches taps at ``W/8``, ``3W/8``, ``5W/8`` and ``7W/8``.
+Each tap feeds one pass clock pin, and the ``3W/8`` tap also feeds the frame's
+pin, so every partition clock pin is the same distance from the hub. The top's
+own flops take the nearest spine branch through a delay that brings them to the
+partitions' common sink target.
+
+Inside a partition the tree starts at the clock pin. The SRAM clock pins are
+taken off the macro tree and hung on the register tree, so that the tree builder
+does not clock them ahead of the flops. Clock nets route on M5 and M6 in the
+partitions and up to M7 at the top, with double width and double spacing.
+``reg_clk`` is a small tree at the west edge. In shift mode both clocks run at
+10 ns from their own ports.
+
+11.2 Budgets
+------------
+
+Every partition, frame and pass alike, works to one common window of
+pin-to-sink delay, so that partitions that each meet their budget also meet the
+flat skew limit. The table gives the budgets at the slow corner.
+
+==================================  =========================================
+item                                budget
+==================================  =========================================
+entry to each partition clock pin   240 ps, pins matched within 10 ps
+partition pin to its sinks          245 to 295 ps, every partition
+skew within a partition             at most 50 ps
+SRAM clock pins                     inside the window, with the flops
+top flops                           within 30 ps of the window's centre (270 ps after the pins)
+insertion delay, flat               at most 595 ps (535 ps by the budgets)
+skew, flat across the hierarchy     at most 100 ps (10 + 50 + 30 by the budgets)
+hold buffers                        under 10% of cell area at each level
+==================================  =========================================
+
+At the fast corner every partition's sink mean lies within 15 ps of the
+others', and the window there is set from the first routed trees. Each
+partition's constraints carry the 240 ps as the source latency of its clock pin,
+and every port budget counts from the mean clock arrival at the registers, so
+the clock delay to the registers is never left out of a port budget.
+
+11.3 Macro hold
+---------------
+
+The macros' inputs need 50 ps of hold at every corner, which a flop's
+clock-to-output does not give at the fast corner. Every macro input is driven
+from a flop on a shared net: one write-data, write-address and lane-mask net per
+order bank serves both groups, and both block copies share their write bus. Hold
+delay is then added once at each driver, about 340 nets in a pass, instead of at
+about 1,470 macro pins.
+
+12 Reset and test
+=================
+
+Every flop is a scan flop (SDFH), which has no asynchronous reset, so every reset
+inside is synchronous. ``core_rst_n`` and ``reg_rst_n`` are sampled by two-flop
+synchronizers at the top, each in its own domain, and reach the partitions as
+registered synchronous resets through one station. A reset of one domain alone
+leaves the other running. The minimum lengths and the behaviour of each reset
+are given in the interface.
+
+Each partition has 8 scan chains. The top concatenates the frame and the four
+passes into 8 core chains along the ring, with a lockup latch at each partition
+boundary, and the ``reg_clk`` registers form chain 8. Clock gates are ICGx1 with
+their test enable driven by ``scan_en``. With ``test_mode`` at 1 every SRAM
+chip enable and write enable is held off, and after test a core reset reseeds
+pass 0 before the engine reports ready.
+
+13 Power
+========
+
+LVT is the main flavour (flops, clock buffers), RVT serves hold buffers and
+logic with slack to spare, and SLVT is at most 25% of the cells at each level.
+The supply is fed from a bump array on M9 at a 40 um pitch for each rail, each
+bump modelled as a 16 um pad on the M9 straps. The static IR-drop limit of 3% is
+shared out as 2.5% at the top and 0.5% in each partition, because the drops of
+the two levels add. For analysis each ``fakeram_256x128`` draws 3.0 mW, each
+``fakeregfile_128x64`` 1.5 mW and each ``fakeram7_256x32`` 0.8 mW.
