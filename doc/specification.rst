@@ -378,10 +378,16 @@ The update commits at the end of cycle ``t`` and enters the window. In each cycl
 the oldest entry issues, so an entry at window position ``i`` issues no later
 than cycle ``t + 1 + i``. The output flop, the station and the destination's
 input flop take three more cycles, and the macro writes one cycle after that.
-Position 3 therefore lands at the end of cycle ``t + 7``. The update stage is
-held in every cycle in which the window starts full, so no entry is ever placed
-beyond position 3. The hold is a decode of the window's occupancy register and
-has no combinational path from the issue logic.
+Position 3 therefore lands at the end of cycle ``t + 7``.
+
+The update stage is held in a cycle in which the window starts full with all
+four entries in one bank. Only then can the cycle issue a single write, and two
+new entries would overflow the window. In every other cycle at least as many
+entries leave as arrive beyond the fourth, so no entry is ever placed beyond
+position 3. The hold is computed from the window's next state into a flop, so
+it has no combinational path from the issue logic into the pipeline. A rule
+that held whenever the window started full cost 35 more stalls a block on
+ordinary data in the cycle model.
 
 7.3 Block done
 --------------
