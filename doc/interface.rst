@@ -165,7 +165,10 @@ The register port's own logic keeps running. A request that is outstanding or
 made while the core is in reset is held and executed after the reset, on the
 reset register values, so a write may take effect once or, if the reset came
 after it was executed, twice. Both are harmless because every register write is
-idempotent.
+idempotent. A request is complete once the core has executed it and raised its
+acknowledge level, up to 3 ``reg_clk`` cycles before ``reg_ack``. A core reset
+that begins in that stretch clears the written register like any other, and
+``reg_ack`` still follows.
 
 5.3 Register port reset alone
 -----------------------------

@@ -441,7 +441,7 @@ backpressure never loses a beat.
 9 Top
 =====
 
-The top holds the ingest buffer (24 beats), the output buffer (2 beats), one
+The top holds the ingest buffer (24 beats), the output buffer (4 beats), one
 pipeline station on every partition link, the step logic, the register port with
 its clock crossing, the reset synchronizers and the scan concatenation.
 
