@@ -10,7 +10,8 @@ Design review findings
 ==========
 
 The plan was reviewed before design work by reviewers who had no part in it and
-worked concrete cases through it. A second review of the plan added R-1 to R-3.
+worked concrete cases through it. A second review of the plan added R-1 to R-3, and R-4 came from the first
+run of the testbench and the cycle model and was reviewed in the same way.
 The table lists every finding that held, with its fix and the test or run that
 covers it. Bench runs are named by their ``+test`` argument.
 
@@ -56,4 +57,7 @@ R-2     serious   Partitions that each meet a 300 ps / 60 ps      One pin-to-sin
 R-3     serious   Beats paced at the host rate (one per 10.16     Ingest buffer of 24 beats.                      ``paced`` (one beat every 10 cycles, FIGURE
                   cycles) stall a two-beat ingest buffer and                                                      paced_block_cycles at most 1,300).
                   give about 1,435 cycles a block.
+R-4     minor     Two writes a cycle from the scatter window      Every bank issues its oldest entry each cycle,  ``workload`` (FIGURE block_cycles 1,258),
+                  left the workload at 1,295 to 1,301 cycles a    as the seed does (specification 7.1).           the cycle model, the scatter assertions.
+                  block against 1,300 on random and text data.
 ======  ========  ==============================================  ==============================================  ==============================================

@@ -256,8 +256,8 @@ ord_seed         1      write both groups (identity seed only)
 ord_done         1      block-done pulse
 ===============  =====  ==============================================================
 
-A pass's scatter sets at most two bits of ``ord_valid`` in a cycle. The frame's
-seed sets all four. The destination's input flops drive its macros' write pins
+A pass's scatter and the frame's seed may set all four bits of ``ord_valid`` in
+a cycle. The destination's input flops drive its macros' write pins
 directly, so a write lands one cycle after it reaches the destination's port.
 
 5.4 Control
@@ -367,8 +367,11 @@ order addresses of the two entries.
 
 The scatter takes the two slots and positions of each committed pair into an
 issue window of four entries kept in arrival order. Each cycle it issues the
-oldest entry and the oldest entry that lies in another bank, at most two writes
-in all and never two to one bank, into the order link's bank slots.
+oldest entry of every bank that has one, never two to one bank, into the order
+link's bank slots. The destination takes one write per bank and cycle, as it
+does for the seed, so it still writes without arbitration. Issuing only the
+oldest entry and the oldest in another bank, at most two writes a cycle, gave a
+workload figure of 1,295 cycles a block, and the bank-wide issue gives 1,258.
 
 7.2 Landing bound
 -----------------
@@ -381,7 +384,7 @@ input flop take three more cycles, and the macro writes one cycle after that.
 Position 3 therefore lands at the end of cycle ``t + 7``.
 
 The update stage is held in a cycle in which the window starts full with all
-four entries in one bank. Only then can the cycle issue a single write, and two
+four entries in one bank. Only then does the cycle issue a single write, and two
 new entries would overflow the window. In every other cycle at least as many
 entries leave as arrive beyond the fourth, so no entry is ever placed beyond
 position 3. The hold is computed from the window's next state into a flop, so

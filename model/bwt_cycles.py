@@ -123,10 +123,10 @@ def scatter_window(slot_groups, bank):
     """Run the issue window over the committed groups of one pass.
 
     A group commits at the end of a cycle and its entries join the window in
-    lane order. Each cycle issues the oldest entry and the oldest entry in
-    another bank. The update stage is held in a cycle whose issue would leave
-    too little room for the group, which with two lanes is a window that starts
-    full with all four entries in one bank. No entry is then placed beyond the
+    lane order. Each cycle issues the oldest entry of every bank. The update
+    stage is held in a cycle whose issue would leave too little room for the
+    group, which with two lanes is a window that starts full with all four
+    entries in one bank. No entry is then placed beyond the
     last position.
     """
     lanes = max(len(group) for group in slot_groups)
@@ -140,20 +140,19 @@ def scatter_window(slot_groups, bank):
 
     while next_group < len(slot_groups) or window:
         banks = {bank(address) for address, _ in window}
-        issue_count = min(len(banks), 2) if window else 0
-        hold = len(window) - issue_count + lanes > ISSUE_WINDOW
+        hold = len(window) - len(banks) + lanes > ISSUE_WINDOW
 
-        # issue
-        if window:
-            first = window.pop(0)
-            chosen = [first]
-            for index, entry in enumerate(window):
-                if bank(entry[0]) != bank(first[0]):
-                    chosen.append(window.pop(index))
-                    break
-            for address, commit_cycle in chosen:
-                issued.append(address)
-                max_issue_delay = max(max_issue_delay, cycle - commit_cycle)
+        # issue: the oldest entry of every bank
+        kept = []
+        seen = set()
+        for address, commit_cycle in window:
+            if bank(address) in seen:
+                kept.append((address, commit_cycle))
+                continue
+            seen.add(bank(address))
+            issued.append(address)
+            max_issue_delay = max(max_issue_delay, cycle - commit_cycle)
+        window = kept
 
         # update
         if next_group < len(slot_groups):

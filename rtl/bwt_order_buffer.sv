@@ -59,7 +59,7 @@ module bwt_order_buffer (
   logic [9:0]  pair_entry;
   logic [1:0]  pair_bank;
 
-  // bank of entry 2m; entry 2m+1 lies in the neighbouring bank
+  // bank of entry 2m, with entry 2m+1 in the paired bank
   assign pair_entry = read_pair;
   assign pair_bank = {pair_entry[0], 1'b0}
                    ^ pair_entry[2:1]

@@ -47,12 +47,16 @@ module bwt_pass #(
   localparam logic [10:0] LAST_REQUEST = LANES == 2 ? 11'd1023 : 11'd2047;
   localparam logic [7:0] SORT_CYCLE = 8'd200;
 
+  // The order reads start three cycles ahead, so that the first block-copy
+  // lookup comes in cycle 200, right after the window's last copy access.
+  localparam logic [7:0] ORDER_CYCLE = SORT_CYCLE - 8'd3;
+
   // ==========================================================================
   // Port flops
   // ==========================================================================
 
-  // Input flops have no reset, the source and the station clear them while
-  // the reset is held.
+  // The input flops have no reset because the source and the station clear
+  // them while the reset is held.
   logic         local_rst_n;
   logic         step_seen;
   logic         link_valid;
@@ -84,6 +88,7 @@ module bwt_pass #(
   logic       next_present;
   logic [7:0] period_cycle;
   logic       sort_start;
+  logic       order_start;
   logic       sort_phase;
   logic       upstream_done_seen;
   logic       upstream_starts_seen;
@@ -98,6 +103,7 @@ module bwt_pass #(
   logic [6:0] starts_word;
 
   assign sort_start = ~initial_period & period_cycle == SORT_CYCLE;
+  assign order_start = ~initial_period & period_cycle == ORDER_CYCLE;
   assign last_start_word = link_valid & link_kind & link_addr == 7'd127;
   assign absent_word = sort_start & ~current_present;
 
@@ -148,7 +154,8 @@ module bwt_pass #(
                & upstream_starts_seen
                & store_write_empty;
 
-  // The first pulse after a reset needs nothing: a pass has no setup.
+  // After a reset the first pulse follows at once, because a pass has
+  // nothing to set up.
   always_ff @(posedge core_clk) begin
     if (!local_rst_n || step_seen) begin
       finished <= 1'b0;
@@ -304,7 +311,7 @@ module bwt_pass #(
     if (!local_rst_n) begin
       order_active <= 1'b0;
       order_index <= 11'd0;
-    end else if (sort_start) begin
+    end else if (order_start) begin
       order_active <= current_present;
       order_index <= 11'd0;
     end else if (order_request) begin
@@ -590,6 +597,9 @@ module bwt_pass #(
 
   a_window_before_sort: assert property (@(posedge core_clk) disable iff (!local_rst_n)
     !(forward_block && sort_phase));
+
+  a_lookup_in_sort: assert property (@(posedge core_clk) disable iff (!local_rst_n)
+    !(lookup_request && !(sort_phase || sort_start)));
 
   a_one_link_word: assert property (@(posedge core_clk) disable iff (!local_rst_n)
     int'(forward_delay[1]) + int'(forward_delay[2]) + int'(starts_valid) + int'(absent_word) <= 1);

@@ -44,7 +44,7 @@ module bwt_scatter (
     return made;
   endfunction
 
-  scatter_entry_t arriving [2];
+  scatter_entry_t [1:0] arriving;
   logic [2:0]     arriving_count;
 
   // a lone lane-1 entry moves to the front
@@ -63,53 +63,47 @@ module bwt_scatter (
   // ==========================================================================
 
   // The window is kept in arrival order, position 0 oldest, and its valid
-  // bits are a thermometer code.
-  scatter_entry_t window [4];
+  // bits are a thermometer code. Each bank issues its oldest entry.
+  scatter_entry_t [3:0] window;
   logic [3:0]     window_valid;
-  logic           issue_first;
-  logic           issue_second;
-  logic [1:0]     second_position;
-  logic [2:0]     issued_count;
-  logic [2:0]     window_count;
+  logic [3:0]     issue;
+  logic [3:0]     kept_valid;
   logic [2:0]     kept_count;
-  logic [1:0]     first_bank;
-
-  assign issue_first = window_valid[0];
-  assign first_bank = window[0].bank;
 
   always_comb begin
-    issue_second = 1'b0;
-    second_position = 2'd0;
-    for (int k = 3; k >= 1; k--) begin
-      if (window_valid[k] && window[k].bank != first_bank) begin
-        issue_second = 1'b1;
-        second_position = k[1:0];
+    for (int k = 0; k < 4; k++) begin
+      issue[k] = window_valid[k];
+      for (int j = 0; j < k; j++) begin
+        if (window_valid[j] && window[j].bank == window[k].bank) begin
+          issue[k] = 1'b0;
+        end
       end
     end
   end
 
-  assign issued_count = {2'b00, issue_first} + {2'b00, issue_second};
-  assign window_count = {2'b00, window_valid[0]}
-                      + {2'b00, window_valid[1]}
-                      + {2'b00, window_valid[2]}
-                      + {2'b00, window_valid[3]};
-  assign kept_count = window_count - issued_count;
+  assign kept_valid = window_valid & ~issue;
+  assign kept_count = {2'b00, kept_valid[0]}
+                    + {2'b00, kept_valid[1]}
+                    + {2'b00, kept_valid[2]}
+                    + {2'b00, kept_valid[3]};
 
   // ==========================================================================
   // Window update
   // ==========================================================================
 
-  scatter_entry_t kept [3];
-  scatter_entry_t next_window [4];
+  scatter_entry_t [3:0] kept;
+  scatter_entry_t [3:0] next_window;
   logic [3:0]     next_valid;
 
   // entries left after the issue, moved down over the issued ones
   always_comb begin
-    for (int j = 0; j < 3; j++) begin
-      if (issue_second && j + 1 >= int'(second_position)) begin
-        kept[j] = j < 2 ? window[j + 2] : window[3];
-      end else begin
-        kept[j] = window[j + 1];
+    int slot;
+    slot = 0;
+    kept = window;
+    for (int k = 0; k < 4; k++) begin
+      if (kept_valid[k]) begin
+        kept[slot] = window[k];
+        slot = slot + 1;
       end
     end
   end
@@ -117,7 +111,7 @@ module bwt_scatter (
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       if (j < int'(kept_count)) begin
-        next_window[j] = kept[j < 3 ? j : 2];
+        next_window[j] = kept[j];
       end else if (j == int'(kept_count)) begin
         next_window[j] = arriving[0];
       end else begin
@@ -128,16 +122,16 @@ module bwt_scatter (
   end
 
   // The pair is held only when the window will start full with every entry
-  // in the oldest one's bank. A full window that can issue two writes still
-  // has room for a pair, and holding it too costs about 40 cycles a block on
-  // random data. The hold is registered, so it has no path from the issue.
-  logic next_second;
+  // in one bank, since only then does a cycle issue a single write. Holding on
+  // every full window costs about 40 cycles a block on random data. The hold
+  // is registered, so it has no path from the issue.
+  logic next_mixed;
 
   always_comb begin
-    next_second = 1'b0;
+    next_mixed = 1'b0;
     for (int k = 1; k < 4; k++) begin
       if (next_valid[k] && next_window[k].bank != next_window[0].bank) begin
-        next_second = 1'b1;
+        next_mixed = 1'b1;
       end
     end
   end
@@ -148,7 +142,7 @@ module bwt_scatter (
       hold <= 1'b0;
     end else begin
       window_valid <= next_valid;
-      hold <= next_valid[3] & ~next_second;
+      hold <= next_valid[3] & ~next_mixed;
     end
   end
 
@@ -164,31 +158,34 @@ module bwt_scatter (
   // Bank slots
   // ==========================================================================
 
-  scatter_entry_t second_entry;
+  logic [3:0] bank_issue;
+  scatter_entry_t [3:0] bank_entry;
 
-  assign second_entry = window[second_position];
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      dn_ord_valid <= 4'd0;
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        dn_ord_valid[b] <= (issue_first & first_bank == b[1:0])
-                         | (issue_second & second_entry.bank == b[1:0]);
+  always_comb begin
+    bank_issue = 4'd0;
+    bank_entry = window;
+    for (int k = 3; k >= 0; k--) begin
+      if (issue[k]) begin
+        bank_issue[window[k].bank] = 1'b1;
+        bank_entry[window[k].bank] = window[k];
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      dn_ord_valid <= 4'd0;
+    end else begin
+      dn_ord_valid <= bank_issue;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
     for (int b = 0; b < 4; b++) begin
-      if (issue_second && second_entry.bank == b[1:0]) begin
-        dn_ord_word[7 * b +: 7] <= second_entry.word;
-        dn_ord_lane[4 * b +: 4] <= 4'b0001 << second_entry.lane;
-        dn_ord_data[11 * b +: 11] <= second_entry.position;
-      end else if (issue_first && first_bank == b[1:0]) begin
-        dn_ord_word[7 * b +: 7] <= window[0].word;
-        dn_ord_lane[4 * b +: 4] <= 4'b0001 << window[0].lane;
-        dn_ord_data[11 * b +: 11] <= window[0].position;
+      if (bank_issue[b]) begin
+        dn_ord_word[7 * b +: 7] <= bank_entry[b].word;
+        dn_ord_lane[4 * b +: 4] <= 4'b0001 << bank_entry[b].lane;
+        dn_ord_data[11 * b +: 11] <= bank_entry[b].position;
       end
     end
   end
@@ -234,14 +231,11 @@ module bwt_scatter (
     int'(kept_count) + int'(arriving_count) <= 4);
 
   a_oldest_issues: assert property (@(posedge core_clk) disable iff (!rst_n)
-    !window_valid[0] || issue_first);
+    !window_valid[0] || issue[0]);
 
   a_thermometer: assert property (@(posedge core_clk) disable iff (!rst_n)
     window_valid == 4'b0000 || window_valid == 4'b0001 || window_valid == 4'b0011
     || window_valid == 4'b0111 || window_valid == 4'b1111);
-
-  a_two_banks: assert property (@(posedge core_clk) disable iff (!rst_n)
-    !(issue_second && second_entry.bank == first_bank));
 
   a_done_after_writes: assert property (@(posedge core_clk) disable iff (!rst_n)
     !(block_skip || (done_pending && done_delay == 3'd0))
