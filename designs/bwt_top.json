@@ -59,7 +59,7 @@
     "data": [
       "tests/cases/*.hex"
     ],
-    "seconds": 40,
+    "seconds": 25,
     "plusargs": [
       "+test=workload",
       "+test=paced",
@@ -68,6 +68,7 @@
       "+test=tlast",
       "+test=single",
       "+test=core_reset",
+      "+test=core_reset +seed=2",
       "+test=reg_reset",
       "+test=resets",
       "+test=registers",

@@ -42,7 +42,7 @@ package bwt_ref_pkg;
     endfunction
 
     function bit [7:0] next_byte();
-      return next() >> 13;
+      return 8'(next() >> 13);
     endfunction
   endclass
 
@@ -69,7 +69,8 @@ package bwt_ref_pkg;
       longint unsigned order [$];
       for (int position = 0; position < BLOCK_BYTES; position++) begin
         longint unsigned key;
-        key = {data[position],
+        key = {32'h0,
+               data[position],
                data[(position + 1) % BLOCK_BYTES],
                data[(position + 2) % BLOCK_BYTES],
                data[(position + 3) % BLOCK_BYTES]};
@@ -161,14 +162,14 @@ package bwt_ref_pkg;
     serial = random.next() & 32'h00FF_FFFF;
     stamp = {32'h0000_0001, random.next()};
     while (position < BLOCK_BYTES) begin
-      put_le(block, position, serial, 4);
-      put_le(block, position, kinds[random.below(3)], 2);
+      put_le(block, position, 64'(serial), 4);
+      put_le(block, position, 64'(kinds[random.below(3)]), 2);
       put_string(block, position, names[random.below(6)]);
       put_le(block, position, stamp, 8);
-      put_le(block, position, random.below(100000), 4);
-      put_le(block, position, 32'h0A0D_0000, 4);
+      put_le(block, position, 64'(random.below(100000)), 4);
+      put_le(block, position, 64'h0A0D_0000, 4);
       serial++;
-      stamp = stamp + random.between(1, 1000);
+      stamp = stamp + 64'(random.between(1, 1000));
     end
     return block;
   endfunction

@@ -127,18 +127,6 @@ module bwt_tb;
     $display("FIGURE %s %0d", name, value);
   endfunction
 
-  task automatic finish_run();
-    repeat (4)
-      @(posedge core_clk);
-    if (error_count == 0) begin
-      $display("test=%s seed=%0d finished at cycle %0d", test_name, seed, core_cycle);
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL test=%s: %0d errors", test_name, error_count);
-    end
-    $finish;
-  endtask
-
   // --------------------------------------------------------------------------
   // Clocks
   // --------------------------------------------------------------------------
@@ -197,8 +185,8 @@ module bwt_tb;
   // Ingest framing model
   // --------------------------------------------------------------------------
 
-  // Interface 2.2: a block closes at tlast or beat 127; zero padding after an
-  // early tlast, beats dropped up to and including tlast after a late one.
+  // A block closes at tlast or at beat 127. An early tlast leaves zero padding,
+  // and after a late one the beats up to and including tlast are dropped.
   bwt_block frame_block;
   int       frame_beat;
   bit       frame_dropping;
@@ -294,7 +282,7 @@ module bwt_tb;
       void'(queue_beat(block.in_beat(beat), beat == BLOCK_BEATS - 1, block.name));
   endfunction
 
-  // tlast on beat `last_beat`; the rest of the block is zero padding
+  // tlast on beat `last_beat`, zero padding after it
   function automatic void queue_block_early(bwt_block block, int last_beat);
     for (int beat = 0; beat <= last_beat; beat++)
       void'(queue_beat(block.in_beat(beat), beat == last_beat, {block.name, "_early"}));
@@ -328,7 +316,7 @@ module bwt_tb;
         fail("s_axis beat accepted while CONTROL.ingest_enable is 0 (interface 2.1)");
     end
 
-    // A reset ends the host's stream; the framing starts again at beat 0
+    // A reset ends the host's stream, and the framing starts again at beat 0
     if (core_reset_flush) begin
       drive_beats.delete();
       drive_closes.delete();
@@ -380,6 +368,9 @@ module bwt_tb;
 
   function automatic void check_output_beat();
     bwt_block block;
+    bit       data_wrong;
+    bit       last_wrong;
+    bit       index_wrong;
     if (expected.size() == 0) begin
       fail($sformatf("output beat %h with no block outstanding (%0d sent, %0d received; interface 3 gives 1024 beats a block sent)",
                      m_axis_tdata, blocks_sent, blocks_received));
@@ -390,19 +381,25 @@ module bwt_tb;
       output_first_cycles.push_back(core_cycle);
       out_wrong = 0;
     end
-    if (m_axis_tdata !== block.out_beat(out_beat)) begin
-      if (out_wrong == 0)
+    data_wrong  = m_axis_tdata !== block.out_beat(out_beat);
+    last_wrong  = m_axis_tlast !== (out_beat == OUT_BEATS - 1);
+    index_wrong = m_axis_tuser !== 11'(block.index);
+
+    // The first wrong beat of a block is reported, the rest are counted
+    if (out_wrong == 0) begin
+      if (data_wrong)
         fail($sformatf("block %0d (%s) beat %0d: m_axis_tdata %h, expected {L[%0d], L[%0d]} = %h (interface 3)",
                        block.number, block.name, out_beat, m_axis_tdata, 2 * out_beat + 1, 2 * out_beat,
                        block.out_beat(out_beat)));
-      out_wrong++;
+      if (last_wrong)
+        fail($sformatf("block %0d (%s) beat %0d: m_axis_tlast %b, interface 3 sets it on beat 1023 only",
+                       block.number, block.name, out_beat, m_axis_tlast));
+      if (index_wrong)
+        fail($sformatf("block %0d (%s) beat %0d: m_axis_tuser %0d, primary index is %0d (interface 3)",
+                       block.number, block.name, out_beat, m_axis_tuser, block.index));
     end
-    if (m_axis_tlast !== (out_beat == OUT_BEATS - 1))
-      fail($sformatf("block %0d (%s) beat %0d: m_axis_tlast %b, interface 3 sets it on beat 1023 only",
-                     block.number, block.name, out_beat, m_axis_tlast));
-    if (m_axis_tuser !== 11'(block.index))
-      fail($sformatf("block %0d (%s) beat %0d: m_axis_tuser %0d, primary index is %0d (interface 3)",
-                     block.number, block.name, out_beat, m_axis_tuser, block.index));
+    if (data_wrong || last_wrong || index_wrong)
+      out_wrong++;
     out_beat++;
     if (out_beat == OUT_BEATS) begin
       if (out_wrong > 1)
@@ -456,13 +453,18 @@ module bwt_tb;
   longint reg_ack_core_cycle;
   bit     reg_check_latency;
   int     reg_ack_limit;
+  int     reg_latency_min;
+  int     reg_latency_max;
+  int     reg_requests;
 
-  // Interface 4.1 and 5.3: one acknowledge per request taken, none while in
-  // reset, none for a request made while another is outstanding
+  // One acknowledge for each request taken, none while the port is in reset
+  // and none for a request made while another is outstanding
   always @(posedge reg_clk) begin
+    if (reg_reset_acting)
+      reg_reset_seen = 1'b1;
     if (reg_reset_acting && reg_ack)
       fail("reg_ack while the register port is in reset (interface 5.3)");
-    if (reg_ack) begin
+    if (reg_ack === 1'b1 && reg_reset_seen) begin
       if (reg_outstanding) begin
         reg_outstanding = 1'b0;
         if (reg_outstanding_write && reg_rdata !== 32'h0)
@@ -480,7 +482,6 @@ module bwt_tb;
     if (!reg_rst_n) begin
       reg_dropped     = reg_dropped || reg_outstanding;
       reg_outstanding = 1'b0;
-      reg_reset_seen  = 1'b1;
     end else if (reg_req === 1'b1 && !reg_outstanding) begin
       reg_outstanding       = 1'b1;
       reg_outstanding_write = reg_we;
@@ -517,6 +518,11 @@ module bwt_tb;
         data  = reg_rdata;
         reg_ack_core_cycle = core_cycle;
       end
+    end
+    if (acked && reg_check_latency) begin
+      reg_latency_min = (reg_latency_min < latency) ? reg_latency_min : latency;
+      reg_latency_max = (reg_latency_max > latency) ? reg_latency_max : latency;
+      reg_requests++;
     end
     if (!acked)
       fail($sformatf("%s: no reg_ack within %0d reg_clk cycles (interface 4.1)", what, reg_ack_limit));
@@ -650,7 +656,7 @@ module bwt_tb;
   // --------------------------------------------------------------------------
   // Waiting and measuring
   // --------------------------------------------------------------------------
-  task automatic wait_cycles(longint cycles);
+  task automatic wait_cycles(int cycles);
     repeat (cycles)
       @(posedge core_clk);
   endtask
@@ -665,7 +671,7 @@ module bwt_tb;
       @(posedge core_clk);
   endtask
 
-  task automatic expect_silence(longint cycles);
+  task automatic expect_silence(int cycles);
     int previous;
     previous = blocks_received;
     repeat (cycles) begin
@@ -682,13 +688,13 @@ module bwt_tb;
     return output_end_cycles[j] - output_end_cycles[j - 1];
   endfunction
 
-  // Lockstep of specification 4: the frame ingests block b in period b and
-  // gathers it in period b + 5, so the interval that ends with output block j
-  // is the period in which pass k sorts block j + 3 - k. With n blocks sent
-  // back to back the pipeline is full for j = 1 to n - 5.
+  // In lockstep the frame ingests block b in period b and gathers it in period
+  // b + 5, so the interval that ends with output block j is the period in which
+  // pass k sorts block j + 3 - k. With n blocks sent back to back the pipeline
+  // is full for j = 1 to n - 5.
   function automatic longint full_interval_mean(int blocks);
     longint total;
-    int     count;
+    longint count;
     total = 0;
     count = 0;
     for (int j = 1; j <= blocks - 5 && j < output_end_cycles.size(); j++) begin
@@ -702,9 +708,14 @@ module bwt_tb;
     return (total + count / 2) / count;
   endfunction
 
+  function automatic string block_name(int number);
+    return (number < output_names.size()) ? output_names[number] : string'("absent");
+  endfunction
+
   task automatic print_intervals();
     for (int j = 1; j < output_end_cycles.size(); j++)
-      $display("output block %0d (%s) ended %0d cycles after block %0d", j, output_names[j], interval(j), j - 1);
+      $display("output block %0d ended %0d cycles after block %0d; passes 0 to 3 sorted %s, %s, %s, %s in that period",
+               j, interval(j), j - 1, block_name(j + 3), block_name(j + 2), block_name(j + 1), block_name(j));
   endtask
 
   // PERIOD reads taken while blocks stream; each is checked against the
@@ -724,7 +735,7 @@ module bwt_tb;
       reg_read(ADDR_PERIOD, value);
       period_read_start.push_back(start);
       period_read_end.push_back(core_cycle);
-      period_read_value.push_back(value);
+      period_read_value.push_back(longint'(value));
       wait_cycles(random.between(50, 400));
     end
     period_reader_done = 1'b1;
@@ -783,6 +794,7 @@ module bwt_tb;
     string    base;
     int       beats;
     int       blocks;
+    int       differing;
     int       short_before;
     int       long_before;
     bwt_block closed;
@@ -806,6 +818,7 @@ module bwt_tb;
       return;
     end
     blocks       = 0;
+    differing    = 0;
     short_before = frame_short;
     long_before  = frame_long;
     for (int beat = 0; beat < beats; beat++) begin
@@ -816,9 +829,11 @@ module bwt_tb;
         for (int m = 0; m < OUT_BEATS; m++)
           if (closed.out_beat(m) != case_outputs[blocks * OUT_BEATS + m])
             wrong++;
-        if (wrong != 0 || closed.index != int'(case_indexes[blocks]))
+        if (wrong != 0 || closed.index != int'(case_indexes[blocks])) begin
+          differing++;
           fail($sformatf("case %s block %0d: bench reference and model differ in %0d beats, index %0d against %0d",
                          name, blocks, wrong, closed.index, case_indexes[blocks]));
+        end
         blocks++;
       end
     end
@@ -827,8 +842,27 @@ module bwt_tb;
       fail($sformatf("case %s: bench framing gives %0d blocks, %0d short, %0d long; the model gives %0d, %0d, %0d",
                      name, blocks, frame_short - short_before, frame_long - long_before,
                      case_counts[0], case_counts[1], case_counts[2]));
-    $display("case %s: %0d beats, %0d blocks, bench reference agrees with the model", name, beats, blocks);
+    if (differing == 0)
+      $display("case %s: %0d beats, %0d blocks, bench reference agrees with the model", name, beats, blocks);
   endfunction
+
+  // --------------------------------------------------------------------------
+  // Verdict
+  // --------------------------------------------------------------------------
+  task automatic finish_run();
+    repeat (4)
+      @(posedge core_clk);
+    if (reg_requests > 0)
+      $display("register requests %0d, reg_ack %0d to %0d reg_clk cycles after reg_req",
+               reg_requests, reg_latency_min, reg_latency_max);
+    if (error_count == 0) begin
+      $display("test=%s seed=%0d finished at cycle %0d", test_name, seed, core_cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL test=%s: %0d errors", test_name, error_count);
+    end
+    $finish;
+  endtask
 
   // ==========================================================================
   // Runs
@@ -838,19 +872,27 @@ module bwt_tb;
   // workload: mixed blocks back to back
   // --------------------------------------------------------------------------
   task automatic run_workload();
-    localparam int BLOCKS = 10;
-    watchdog_cycles = 26000;
+    localparam int BLOCKS = 15;
+    longint slowest;
+    watchdog_cycles = 34000;
     power_up(32, 6);
+
+    // Three blocks of each kind, the kinds in turn
     queue_case("text");
-    queue_block(record_block(random));
-    queue_case("counters");
-    queue_block(random_block(random));
-    queue_case("ramp");
-    queue_block(text_block(random));
     queue_case("records");
+    queue_case("counters");
+    queue_case("ramp");
+    queue_case("random");
+    queue_block(text_block(random));
+    queue_block(record_block(random));
     queue_block(counter_block(16'(random.next())));
     queue_case("gradient");
-    queue_case("random");
+    queue_block(random_block(random));
+    queue_block(text_block(random));
+    queue_block(record_block(random));
+    queue_block(counter_block(16'(random.next())));
+    queue_block(ramp_block(random.next_byte(), 3));
+    queue_block(random_block(random));
     period_reader_on = 1'b1;
     fork
       period_reader();
@@ -858,7 +900,12 @@ module bwt_tb;
     wait_blocks(BLOCKS);
     stop_period_reader();
     print_intervals();
+    slowest = 0;
+    for (int j = 1; j <= BLOCKS - 5; j++)
+      if (interval(j) > slowest)
+        slowest = interval(j);
     figure("block_cycles", full_interval_mean(BLOCKS));
+    figure("block_cycles_max", slowest);
     check_period_reads();
     expect_counts(BLOCKS, BLOCKS, 0, 0);
     reg_expect(ADDR_ERROR, 0);
@@ -969,7 +1016,7 @@ module bwt_tb;
     watchdog_cycles = 26000;
     power_up(32, 6);
 
-    // Model case: tlast on beat 40, none on beat 127, then a normal block
+    // Model case with tlast on beat 40, none on beat 127, then a normal block
     queue_case("tlast_errors");
     reg_poll(ADDR_BLOCKS_IN, 3, ALL_BITS, 8000, "three blocks closed");
     reg_expect(ADDR_SHORT_COUNT, 1);
@@ -1046,8 +1093,8 @@ module bwt_tb;
     reg_write(ADDR_ERROR, 32'h0000_0003);
     for (int b = 0; b < 9; b++)
       queue_block((b % 2 == 0) ? text_block(random) : random_block(random));
-    reset_at = 2500 + random.below(7500);
-    wait_cycles(reset_at - core_cycle);
+    reset_at = 2500 + longint'(random.below(7500));
+    wait_cycles(int'(reset_at - core_cycle));
     $display("core reset at cycle %0d, %0d blocks sent, %0d received, output beat %0d",
              core_cycle, blocks_sent, blocks_received, out_beat);
     core_reset(CORE_RESET_MIN);
@@ -1061,7 +1108,7 @@ module bwt_tb;
     reg_poll(ADDR_STATUS, STATUS_READY, STATUS_READY, 1500, "identity seed after core reset");
 
     // A write taken just before a second reset, or made during it, is
-    // executed after it; a block is offered while the core is in reset
+    // executed after it. A block is offered while the core is in reset.
     lead = random.between(-10, 12);
     $display("second core reset %0d cycles %s a SCRATCH write", lead < 0 ? -lead : lead,
              lead < 0 ? string'("before") : string'("after"));
@@ -1116,13 +1163,15 @@ module bwt_tb;
     reg_write(ADDR_SCRATCH, 32'h5CA7_0000);
     known = 32'h5CA7_0000;
 
-    for (int write = 1; write >= 0; write--) begin
+    for (int pass = 0; pass < 2; pass++) begin
+      bit write;
+      write = pass == 0;
       for (int k = 0; k < 16; k++) begin
         bit [31:0] value;
         string     kind;
-        value = 32'h5CA7_0100 | (write << 12) | k;
+        value = 32'h5CA7_0100 | (32'(write) << 12) | 32'(k);
         kind  = write ? string'("write") : string'("read");
-        reg_request(write[0], write ? ADDR_SCRATCH : ADDR_ID, value);
+        reg_request(write, write ? ADDR_SCRATCH : ADDR_ID, value);
         repeat (k)
           @(posedge reg_clk);
         fork
@@ -1172,8 +1221,8 @@ module bwt_tb;
       queue_block(random_block(random));
 
     // Together at their minimum lengths
-    reset_at = 1500 + random.below(3500);
-    wait_cycles(reset_at - core_cycle);
+    reset_at = 1500 + longint'(random.below(3500));
+    wait_cycles(int'(reset_at - core_cycle));
     $display("both resets at cycle %0d", core_cycle);
     both_resets(CORE_RESET_MIN, REG_RESET_MIN);
     reg_expect(ADDR_STATUS, 32'h0, STATUS_READY, " in the first cycle after both resets");
@@ -1274,8 +1323,8 @@ module bwt_tb;
     // Unused addresses read 0 and take no write
     reg_poll(ADDR_BLOCKS_IN, 3, ALL_BITS, 6000, "three blocks closed");
     reg_expect(ADDR_ERROR, 32'h3);
-    for (int address = 6'h0A; address <= 6'h3F; address++)
-      if (address < 6'h1A || (address >= 6'h20 && address < 6'h2A) || address == 6'h30 || address == 6'h3F)
+    for (int address = 'h0A; address <= 'h3F; address++)
+      if (address < 'h1A || (address >= 'h20 && address < 'h2A) || address == 'h30 || address == 'h3F)
         reg_expect(6'(address), 32'h0);
     foreach (aliases[i])
       reg_write(aliases[i], 32'hFFFF_FFFE);
@@ -1324,7 +1373,7 @@ module bwt_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // test_mode: scan controls toggled, then a core reset (DR-8)
+  // test_mode: scan controls toggled, then a core reset
   // --------------------------------------------------------------------------
   task automatic run_test_mode();
     watchdog_cycles = 18000;
@@ -1332,7 +1381,7 @@ module bwt_tb;
     queue_block(text_block(random));
     wait_cycles(1500);
 
-    // Outputs are not judged in test mode; the reset that ends it clears them
+    // Outputs are not judged in test mode, and the reset that ends it clears them
     monitor_enable = 1'b0;
     @(posedge core_clk);
     test_mode <= 1'b1;
@@ -1346,6 +1395,9 @@ module bwt_tb;
     test_mode <= 1'b0;
     scan_in   <= 9'h0;
     wait_cycles(20);
+
+    // Shift also moves the reg_clk chain, so the port is reset as well
+    reg_reset(REG_RESET_MIN);
     core_reset(CORE_RESET_MIN);
     monitor_enable = 1'b1;
     reg_expect(ADDR_STATUS, 32'h0, STATUS_READY, " in the first cycle after core reset");
@@ -1407,6 +1459,9 @@ module bwt_tb;
     reg_ack_core_cycle = 0;
     reg_check_latency  = 1'b1;
     reg_ack_limit      = 40;
+    reg_latency_min    = 1000;
+    reg_latency_max    = 0;
+    reg_requests       = 0;
     core_release_cycle = 0;
     period_reader_on   = 1'b0;
     period_reader_done = 1'b1;
@@ -1423,7 +1478,7 @@ module bwt_tb;
     sink_random  = new(seed + 202);
     field_random = new(seed + 303);
 
-    // 1 ps grid: the high phase is rounded down, the low phase takes the rest
+    // On the 1 ps grid the high phase is rounded down and the low phase takes the rest
     core_high_ns = real'($rtoi(period_ns * 500.0)) / 1000.0;
     core_low_ns  = period_ns - core_high_ns;
     reg_phase_ns = real'(random.below(10000)) / 1000.0;
