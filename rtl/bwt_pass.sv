@@ -586,13 +586,25 @@ module bwt_pass #(
   // Checks
   // ==========================================================================
 
+  // Test mode holds the bucket-start macro off and leaves its reads undefined,
+  // so the pointers are checked again only after the core reset that follows.
+  logic reset_since_test;
+
+  always_ff @(posedge core_clk) begin
+    if (test_mode) begin
+      reset_since_test <= 1'b0;
+    end else if (!local_rst_n) begin
+      reset_since_test <= 1'b1;
+    end
+  end
+
   a_step_after_done: assert property (@(posedge core_clk) disable iff (!local_rst_n)
     !(step_seen && !finished));
 
   a_done_once: assert property (@(posedge core_clk) disable iff (!local_rst_n)
     !(period_done && !finished));
 
-  a_slot_in_block: assert property (@(posedge core_clk) disable iff (!local_rst_n)
+  a_slot_in_block: assert property (@(posedge core_clk) disable iff (!local_rst_n || !reset_since_test)
     !(slot_valid[0] && slot_addr0[11]) && !(slot_valid[1] && slot_addr1[11]));
 
   a_window_before_sort: assert property (@(posedge core_clk) disable iff (!local_rst_n)
