@@ -115,20 +115,22 @@ set_output_delay {*}$reg_reference -max 4000 $register_answer
 
 # Scan chains
 # Chains 0 to 7 run through the partitions on core_clk and chain 8 through
-# the register port on reg_clk. Functional mode leaves them idle, and they
-# keep the shift budget.
+# the register port on reg_clk. Functional mode leaves them idle and the
+# tester's 4 ns budget belongs to shift mode, so here they only need a
+# budget that keeps every port timed. 100 ps is well inside what the lockup
+# latches ahead of scan_out leave.
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set reg_scan_inputs   [get_ports {scan_in[8]}]
 set reg_scan_outputs  [get_ports {scan_out[8]}]
-set_input_delay  {*}$core_reference -min 0    $core_scan_inputs
-set_input_delay  {*}$core_reference -max 4000 $core_scan_inputs
-set_output_delay {*}$core_reference -min 0    $core_scan_outputs
-set_output_delay {*}$core_reference -max 4000 $core_scan_outputs
-set_input_delay  {*}$reg_reference  -min 0    $reg_scan_inputs
-set_input_delay  {*}$reg_reference  -max 4000 $reg_scan_inputs
-set_output_delay {*}$reg_reference  -min 0    $reg_scan_outputs
-set_output_delay {*}$reg_reference  -max 4000 $reg_scan_outputs
+set_input_delay  {*}$core_reference -min 0   $core_scan_inputs
+set_input_delay  {*}$core_reference -max 100 $core_scan_inputs
+set_output_delay {*}$core_reference -min 0   $core_scan_outputs
+set_output_delay {*}$core_reference -max 100 $core_scan_outputs
+set_input_delay  {*}$reg_reference  -min 0   $reg_scan_inputs
+set_input_delay  {*}$reg_reference  -max 100 $reg_scan_inputs
+set_output_delay {*}$reg_reference  -min 0   $reg_scan_outputs
+set_output_delay {*}$reg_reference  -max 100 $reg_scan_outputs
 
 # Test pins left free
 if {$free_test_pins} {
