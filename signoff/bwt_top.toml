@@ -55,12 +55,13 @@ sdc  = ["constraints/bwt_top.shift.sdc"]
 # Port budgets
 # ============================================================================
 
-# The scan ports are idle in functional mode and keep the shift budget there.
+# The scan ports are idle in functional mode, where a short budget keeps them
+# timed. Shift mode holds them to the tester's 4 ns.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # ============================================================================
 # Scan

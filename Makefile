@@ -1,0 +1,290 @@
+# ----------------------------------------------------------------------------
+# Makefile: Gangneung-BWT implementation flow
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Tools and kit
+# ----------------------------------------------------------------------------
+FLOW_HOME      ?= /opt/orfs/flow
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
+YOSYS          ?= yosys
+OPENROAD       ?= openroad
+THREADS        ?= 4
+
+BUILD          := build
+LEVELS         := bwt_pass bwt_frame bwt_top
+PARTITIONS     := bwt_pass bwt_frame
+
+SHELL          := /bin/bash
+.SHELLFLAGS    := -o pipefail -ec
+
+# ----------------------------------------------------------------------------
+# Synthesis settings
+# ----------------------------------------------------------------------------
+LANES          ?= 2
+ASAP7_USE_VT   ?= LVT RVT SLVT
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ABC_SCRIPT     ?= $(FLOW_HOME)/scripts/abc_speed.script
+ABC_CLOCK_PS   ?= 888
+ABC_LOAD_FF    ?= 3.898
+CORNER         ?= WC
+
+# Every stage up to placement reads the slow corner's views.
+LIB_CORNER     := $(if $(filter BC,$(CORNER)),FF,$(if $(filter TC,$(CORNER)),TT,SS))
+VT_TAGS        := $(patsubst %VT,%,$(ASAP7_USE_VT))
+PRIMARY_VT     := $(firstword $(VT_TAGS))
+LIB_DIR        := $(BUILD)/lib
+LIB_FILES      := $(foreach vt,$(ASAP7_USE_VT),\
+                    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(LIB_CORNER)_nldm_211120.lib \
+                    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(LIB_CORNER)_nldm_220122.lib \
+                    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(LIB_CORNER)_nldm_211120.lib \
+                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(LIB_CORNER)_nldm_211120.lib \
+                    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(LIB_CORNER)_nldm_220123.lib)
+DFF_LIB_FILE   := $(LIB_DIR)/asap7sc7p5t_SEQ_$(firstword $(ASAP7_USE_VT))_$(LIB_CORNER)_nldm_220123.lib
+SRAMS          := fakeram_256x128 fakeregfile_128x64 fakeram7_256x32
+MACROS          = $(SRAMS)
+MACRO_LIB_FILES = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+SYNTH_MACRO_LIB_FILES := $(foreach macro,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+TECH_LEF       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEF_FILES   := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEF_FILES = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+TIEHI_CELL_AND_PORT    := TIEHIx1_ASAP7_75t_$(PRIMARY_VT) H
+TIELO_CELL_AND_PORT    := TIELOx1_ASAP7_75t_$(PRIMARY_VT) L
+MIN_BUF_CELL_AND_PORTS := BUFx2_ASAP7_75t_$(PRIMARY_VT) A Y
+ABC_DRIVER_CELL        := BUFx2_ASAP7_75t_$(PRIMARY_VT)
+TAP_CELL_NAME          := TAPCELL_ASAP7_75t_$(PRIMARY_VT)
+
+RTL_FILES       = $(sort $(wildcard rtl/*.sv))
+FLOORPLAN_TCL   = flow/common/setup.tcl flow/common/floorplan.tcl flow/common/scan.tcl $(PDN_TCL)
+
+export FLOW_HOME PLATFORM_DIR THREADS LIB_FILES DFF_LIB_FILE MACRO_LIB_FILES DONT_USE_CELLS
+export ABC_SCRIPT ABC_CLOCK_PS ABC_LOAD_FF ABC_DRIVER_CELL TIEHI_CELL_AND_PORT
+export TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS TAP_CELL_NAME TECH_LEF SC_LEF_FILES
+export MACRO_LEF_FILES RTL_FILES PRIMARY_VT SYNTH_MACRO_LIB_FILES
+
+# ----------------------------------------------------------------------------
+# Level settings
+# ----------------------------------------------------------------------------
+ifdef LEVEL
+include flow/$(LEVEL)/config.mk
+
+LEVEL_DIR      := $(BUILD)/$(LEVEL)$(LEVEL_SUFFIX)
+LOG_DIR        := $(LEVEL_DIR)/logs
+RUN_OPENROAD    = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+
+export LEVEL LEVEL_DIR DESIGN_TOP SYNTH_PARAMS SYNTH_BLACKBOXES FUNC_SDC SHIFT_SDC
+
+# Placement times functional mode, with the constraints' case analysis on
+# scan_en and test_mode. The stages that repair hold will set
+# SDC_FREE_TEST_PINS, which leaves both pins free for the shift paths.
+#
+# The global placement checks stop the flow unless PLACE_CHECKS is report.
+PLACE_CHECKS   ?= fail
+
+export DIE_AREA CORE_AREA PLACE_CHECKS MAX_LAYER PLACE_DENSITY PDN_TCL PIN_LAYERS_H PIN_LAYERS_V
+export IMAGE_RESOLUTION
+
+# An input list holds the hash of every input file and the settings of a
+# stage. It is rewritten only when that content changes, so a stage is redone
+# on content and never on file dates.
+define input_list
+	@mkdir -p $(@D) $(LOG_DIR)
+	@{ echo "$(2)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_logged
+	@echo "[$(LEVEL)] $(1)"
+	@start=$$(date +%s); \
+	$(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -40 $(LOG_DIR)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/times.txt
+endef
+
+SYNTH_SETTINGS := $(DESIGN_TOP) $(SYNTH_PARAMS) $(SYNTH_BLACKBOXES) $(ASAP7_USE_VT) \
+                  $(DONT_USE_CELLS) $(ABC_SCRIPT) $(ABC_CLOCK_PS) $(ABC_LOAD_FF)
+
+$(LEVEL_DIR)/synth.inputs: FORCE | $(LIB_FILES)
+	$(call input_list,$(RTL_FILES) flow/common/synth.tcl $(LIB_FILES),$(SYNTH_SETTINGS))
+
+$(LEVEL_DIR)/synth.v: $(LEVEL_DIR)/synth.inputs
+	$(call run_logged,synth,$(YOSYS) -c flow/common/synth.tcl)
+	@grep -E "Number of cells|Chip area" $(LEVEL_DIR)/synth_stat.txt | tail -2
+
+$(LEVEL_DIR)/floorplan.inputs: $(LEVEL_DIR)/synth.v FORCE
+	$(call input_list,$< flow/$(LEVEL)/floorplan.tcl $(FLOORPLAN_TCL) $(FUNC_SDC) $(PARTITION_VIEWS),$(DIE_AREA) $(CORE_AREA) $(MAX_LAYER))
+
+$(LEVEL_DIR)/floorplan.odb: $(LEVEL_DIR)/floorplan.inputs
+	$(call run_logged,floorplan,$(RUN_OPENROAD) flow/common/floorplan.tcl)
+
+$(LEVEL_DIR)/global_place.inputs: $(LEVEL_DIR)/floorplan.odb FORCE
+	$(call input_list,$< flow/$(LEVEL)/pins.tcl flow/common/setup.tcl flow/common/global_place.tcl $(FUNC_SDC),$(PLACE_DENSITY) $(PIN_LAYERS_H) $(PIN_LAYERS_V))
+
+$(LEVEL_DIR)/global_place.odb: $(LEVEL_DIR)/global_place.inputs
+	$(call run_logged,global_place,$(RUN_OPENROAD) flow/common/global_place.tcl)
+
+$(LEVEL_DIR)/place.inputs: $(LEVEL_DIR)/global_place.odb FORCE
+	$(call input_list,$< flow/common/setup.tcl flow/common/place.tcl $(FUNC_SDC),)
+
+$(LEVEL_DIR)/place.odb: $(LEVEL_DIR)/place.inputs
+	$(call run_logged,place,$(RUN_OPENROAD) flow/common/place.tcl)
+	@cat $(LEVEL_DIR)/reports/place_summary.txt
+
+$(LEVEL_DIR)/abstract.inputs: $(LEVEL_DIR)/place.odb FORCE
+	$(call input_list,$< flow/common/abstract.tcl flow/common/setup.tcl $(FUNC_SDC),)
+
+$(LEVEL_DIR)/$(LEVEL).lef: $(LEVEL_DIR)/abstract.inputs
+	$(call run_logged,abstract,$(RUN_OPENROAD) flow/common/abstract.tcl)
+
+# The layout picture needs no display.
+IMAGE_RESOLUTION ?= 0.15
+
+$(LEVEL_DIR)/image.inputs: $(LEVEL_DIR)/place.odb FORCE
+	$(call input_list,$< flow/common/image.tcl,$(IMAGE_RESOLUTION))
+
+$(LEVEL_DIR)/place.png: $(LEVEL_DIR)/image.inputs
+	$(call run_logged,image,QT_QPA_PLATFORM=offscreen $(RUN_OPENROAD) flow/common/image.tcl)
+
+# Floorplan and scan targets on the placed database
+CHECK_STAGE ?= place
+
+.PHONY: check_floorplan
+check_floorplan: $(LEVEL_DIR)/$(CHECK_STAGE).odb
+	@$(OPENROAD) -python scripts/check_floorplan.py $(LEVEL) $< 2>&1 | grep -v "^OpenROAD\|^Features\|license\|ORD-0039"
+
+# A Tcl script of one's own in the stage environment, for reading paths
+.PHONY: script
+script:
+	$(RUN_OPENROAD) $(SCRIPT)
+
+.PHONY: synth floorplan global_place place abstract image
+image: $(LEVEL_DIR)/place.png
+synth: $(LEVEL_DIR)/synth.v
+floorplan: $(LEVEL_DIR)/floorplan.odb
+global_place: $(LEVEL_DIR)/global_place.odb
+place: $(LEVEL_DIR)/place.odb
+abstract: $(LEVEL_DIR)/$(LEVEL).lef
+
+endif
+
+# ----------------------------------------------------------------------------
+# Run-time copies of the kit's compressed Liberty
+# ----------------------------------------------------------------------------
+$(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	zcat $< > $@
+
+$(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Level targets
+# ----------------------------------------------------------------------------
+ifndef LEVEL
+.PHONY: synth floorplan place
+synth: $(addprefix synth-,$(LEVELS))
+
+# The top reads the partitions' views, which come from their placed
+# databases, so its floorplan and placement stand for every level.
+floorplan: floorplan-bwt_top
+place: place-bwt_top
+
+synth-%:
+	@$(MAKE) --no-print-directory LEVEL=$* synth
+
+floorplan-%:
+	@$(MAKE) --no-print-directory LEVEL=$* floorplan
+
+place-%:
+	@$(MAKE) --no-print-directory LEVEL=$* place
+
+abstract-%:
+	@$(MAKE) --no-print-directory LEVEL=$* abstract
+
+image-%:
+	@$(MAKE) --no-print-directory LEVEL=$* image
+
+check-floorplan-%:
+	@$(MAKE) --no-print-directory LEVEL=$* check_floorplan
+
+# The pass partition through global placement, with its constraint, macro
+# and supply checks and the floorplan check, as CI runs it.
+.PHONY: ci-place
+ci-place:
+	@$(MAKE) --no-print-directory LEVEL=bwt_pass PLACE_CHECKS=fail global_place
+	@$(MAKE) --no-print-directory LEVEL=bwt_pass CHECK_STAGE=global_place check_floorplan
+
+floorplan-bwt_top place-bwt_top: $(addprefix abstract-,$(PARTITIONS))
+endif
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Reference model
+# ----------------------------------------------------------------------------
+PYTHON         ?= python3
+
+.PHONY: model cases
+model:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/bwt_cycles.py
+
+cases:
+	$(PYTHON) tests/cases/make_cases.py
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+SIGNOFF        ?= signoff
+CI_DIR         := $(BUILD)/ci
+
+# Early runs read the placed database where CI places a level, else its
+# synthesized netlist.
+CI_EARLY_bwt_pass  ?= $(BUILD)/bwt_pass/global_place.odb
+CI_EARLY_bwt_frame ?= $(BUILD)/bwt_frame/synth.v
+CI_EARLY_bwt_top   ?= $(BUILD)/bwt_top/synth.v
+
+# Each step runs even when an earlier one failed, so that one landing shows
+# every fault. The target fails if any step did.
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	step() { \
+	  local name=$$1; shift; \
+	  echo "==== $$name"; \
+	  if "$$@"; then passed=$$((passed + 1)); echo "==== $$name passed"; \
+	  else failed=$$((failed + 1)); echo "==== $$name FAILED"; fi; \
+	}; \
+	for level in $(LEVELS); do \
+	  step "bench $$level" $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/$$level; \
+	done; \
+	step "place bwt_pass" $(MAKE) --no-print-directory ci-place; \
+	step "synth bwt_frame" $(MAKE) --no-print-directory synth-bwt_frame; \
+	step "synth bwt_top" $(MAKE) --no-print-directory synth-bwt_top; \
+	step "early bwt_pass" $(SIGNOFF) run signoff/bwt_pass.toml -j $(THREADS) --early $(CI_EARLY_bwt_pass) --out $(CI_DIR)/bwt_pass.early; \
+	step "early bwt_frame" $(SIGNOFF) run signoff/bwt_frame.toml -j $(THREADS) --early $(CI_EARLY_bwt_frame) --out $(CI_DIR)/bwt_frame.early; \
+	step "early bwt_top" $(SIGNOFF) run signoff/bwt_top.toml -j $(THREADS) --early $(CI_EARLY_bwt_top) --out $(CI_DIR)/bwt_top.early; \
+	step "model" $(MAKE) --no-print-directory model; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+# Partitions first, then the top, each from a clean build of its stages.
+.PHONY: signoff
+signoff: place
+	@for level in $(PARTITIONS) bwt_top; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Bump feed points of the top
+# ----------------------------------------------------------------------------
+# Not part of CI. The file is committed, and bwt_top.toml includes it once the
+# top's floorplan has its M9 straps.
+.PHONY: bumps
+bumps: $(BUILD)/bwt_top/floorplan.odb scripts/bump_sources.tcl
+	ODB=$< OUT=signoff/bwt_top.bumps.toml $(OPENROAD) -no_init -no_splash -exit scripts/bump_sources.tcl

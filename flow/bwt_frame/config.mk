@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------------
+# config.mk: bwt_frame flow settings
+# ----------------------------------------------------------------------------
+DESIGN_TOP       = bwt_frame
+SYNTH_PARAMS     =
+SYNTH_BLACKBOXES =
+LEVEL_SUFFIX     =
+
+FUNC_SDC         = constraints/bwt_frame.func.sdc
+SHIFT_SDC        = constraints/bwt_frame.shift.sdc
+
+DIE_AREA         = 0 0 108.054 159.84
+CORE_AREA        = 0.216 0.54 107.838 159.3
+MAX_LAYER        = M6
+PDN_TCL          = flow/common/partition_pdn.tcl
+PIN_LAYERS_H     = M4
+PIN_LAYERS_V     = M5
+PLACE_DENSITY    = 0.60
+IMAGE_RESOLUTION = 0.2

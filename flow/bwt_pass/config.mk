@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------------
+# config.mk: bwt_pass flow settings
+# ----------------------------------------------------------------------------
+DESIGN_TOP       = bwt_pass
+SYNTH_PARAMS     = LANES=$(LANES)
+SYNTH_BLACKBOXES =
+LEVEL_SUFFIX     = $(if $(filter-out 2,$(LANES)),-lanes$(LANES))
+
+FUNC_SDC         = constraints/bwt_pass.func.sdc
+SHIFT_SDC        = constraints/bwt_pass.shift.sdc
+
+DIE_AREA         = 0 0 117.504 148.5
+CORE_AREA        = 0.216 0.54 117.288 147.96
+MAX_LAYER        = M6
+PDN_TCL          = flow/common/partition_pdn.tcl
+PIN_LAYERS_H     = M4
+PIN_LAYERS_V     = M5
+PLACE_DENSITY    = 0.60
+IMAGE_RESOLUTION = 0.2
