@@ -227,6 +227,15 @@ package bwt_ref_pkg;
     return block;
   endfunction
 
+  // Random bytes, beat k led by byte value first + k
+  function automatic bwt_block beat_lead_block(bwt_random random, bit [7:0] first);
+    bwt_block block;
+    block = new("beat_lead");
+    for (int i = 0; i < BLOCK_BYTES; i++)
+      block.data[i] = (i % BEAT_BYTES == 0) ? first + 8'(i / BEAT_BYTES) : random.next_byte();
+    return block;
+  endfunction
+
   function automatic bwt_block record16_block(bwt_random random);
     bwt_block block;
     bit [7:0] record [16];

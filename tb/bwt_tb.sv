@@ -32,6 +32,7 @@ module bwt_tb;
   localparam int        ACK_MIN          = 6;
   localparam int        ACK_MAX          = 12;
   localparam int        ERROR_LIMIT      = 8;
+  localparam int        INGEST_DEPTH     = 24;
 
   // --------------------------------------------------------------------------
   // Design under test
@@ -490,19 +491,22 @@ module bwt_tb;
       reg_dropped = 1'b0;
   end
 
+  // The port's inputs change 1 ns after the reg_clk edge. Driven on the edge
+  // itself, they were never captured by the netlist that Yosys writes of the
+  // top, although the RTL took them.
   task automatic reg_request(bit write, bit [5:0] address, bit [31:0] data);
     @(posedge reg_clk);
-    reg_req   <= 1'b1;
-    reg_we    <= write;
-    reg_addr  <= address;
-    reg_wdata <= data;
+    reg_req   <= #1 1'b1;
+    reg_we    <= #1 write;
+    reg_addr  <= #1 address;
+    reg_wdata <= #1 data;
     @(posedge reg_clk);
     reg_request_cycle      = reg_cycle;
     reg_request_core_cycle = core_cycle;
-    reg_req   <= 1'b0;
-    reg_we    <= field_random.next_byte() > 8'd127;
-    reg_addr  <= 6'(field_random.next());
-    reg_wdata <= field_random.next();
+    reg_req   <= #1 1'b0;
+    reg_we    <= #1 field_random.next_byte() > 8'd127;
+    reg_addr  <= #1 6'(field_random.next());
+    reg_wdata <= #1 field_random.next();
   endtask
 
   task automatic reg_wait_ack(string what, output bit [31:0] data, output bit acked);
@@ -769,6 +773,32 @@ module bwt_tb;
       @(posedge core_clk);
   endtask
 
+  // Until the seed is complete only the ingest buffer takes beats, so a
+  // source that offers beats at once sees at most its depth accepted.
+  task automatic seed_ingest(int base, longint limit, string what);
+    bit [31:0] status;
+    int        accepted;
+    int        most;
+    longint    start;
+    start  = core_cycle;
+    status = 32'h0;
+    most   = 0;
+    while (!status[0] && core_cycle - start < limit) begin
+      accepted = ingest_beats - base;
+      reg_read(ADDR_STATUS, status);
+      if (!status[0])
+        most = accepted;
+      if (!status[0] && accepted > INGEST_DEPTH) begin
+        fail($sformatf("%s: %0d beats accepted before the seed was complete, the ingest buffer holds %0d (interface 2.1, 5.2)",
+                       what, accepted, INGEST_DEPTH));
+        return;
+      end
+    end
+    if (!status[0])
+      fail($sformatf("%s: STATUS.ready still 0 after %0d cycles", what, limit));
+    $display("%s: %0d beats accepted while STATUS.ready read 0", what, most);
+  endtask
+
   task automatic expect_counts(int blocks_in, int blocks_out, int short_count, int long_count);
     reg_expect(ADDR_BLOCKS_IN,   blocks_in);
     reg_expect(ADDR_BLOCKS_OUT,  blocks_out);
@@ -893,6 +923,7 @@ module bwt_tb;
     queue_block(counter_block(16'(random.next())));
     queue_block(ramp_block(random.next_byte(), 3));
     queue_block(random_block(random));
+    seed_ingest(0, 2000, "identity seed with blocks offered");
     period_reader_on = 1'b1;
     fork
       period_reader();
@@ -915,7 +946,7 @@ module bwt_tb;
   // paced: one ingest beat every 10 cycles
   // --------------------------------------------------------------------------
   task automatic run_paced();
-    localparam int BLOCKS = 8;
+    localparam int BLOCKS = 10;
     watchdog_cycles = 24000;
     drive_gap_mode = GAP_PACED;
     power_up(32, 6);
@@ -927,6 +958,11 @@ module bwt_tb;
     queue_case("counters");
     queue_block(text_block(random));
     queue_block(random_block(random));
+
+    // Every byte value leads a beat, each followed by idle cycles, because a
+    // count that moves while ingest idles shows only there.
+    queue_block(beat_lead_block(random, 8'h00));
+    queue_block(beat_lead_block(random, 8'h80));
     period_reader_on = 1'b1;
     fork
       period_reader();
@@ -1180,12 +1216,12 @@ module bwt_tb;
             while (reg_rst_n)
               #0.1;
             @(posedge reg_clk);
-            reg_req   <= 1'b1;
-            reg_we    <= 1'b1;
-            reg_addr  <= ADDR_SCRATCH;
-            reg_wdata <= 32'hDEAD_0000 | k;
+            reg_req   <= #1 1'b1;
+            reg_we    <= #1 1'b1;
+            reg_addr  <= #1 ADDR_SCRATCH;
+            reg_wdata <= #1 32'hDEAD_0000 | k;
             @(posedge reg_clk);
-            reg_req   <= 1'b0;
+            reg_req   <= #1 1'b0;
           end
         join
 
@@ -1307,12 +1343,12 @@ module bwt_tb;
     // A request made while another is outstanding is dropped
     reg_request(1'b1, ADDR_SCRATCH, 32'h600D_600D);
     @(posedge reg_clk);
-    reg_req   <= 1'b1;
-    reg_we    <= 1'b1;
-    reg_addr  <= ADDR_SCRATCH;
-    reg_wdata <= 32'hBAD0_BAD0;
+    reg_req   <= #1 1'b1;
+    reg_we    <= #1 1'b1;
+    reg_addr  <= #1 ADDR_SCRATCH;
+    reg_wdata <= #1 32'hBAD0_BAD0;
     @(posedge reg_clk);
-    reg_req   <= 1'b0;
+    reg_req   <= #1 1'b0;
     reg_check_latency = 1'b0;
     reg_wait_ack("write with a second request behind it", data, acked);
     reg_check_latency = 1'b1;
