@@ -31,7 +31,7 @@ the scan swap and the constraints find them.
 2 Cell counts
 =============
 
-The counts below are from the RTL at commit bfd5ba3. They include the macros
+The counts below are from the RTL at commit 105938c. They include the macros
 and count flops before the scan swap. The table gives them for both values of
 ``LANES`` (``make synth-bwt_pass LANES=1`` builds in ``build/bwt_pass-lanes1``).
 

@@ -17,15 +17,15 @@ gds   = "build/bwt_top/final.gds"
 
 [[macro]]
 name = "bwt_pass"
-lef  = "build/bwt_pass/abstract.lef"
+lef  = "build/bwt_pass/bwt_pass.lef"
 gds  = "build/bwt_pass/final.gds"
-lib  = { slow = "build/bwt_pass/abstract_slow.lib", typical = "build/bwt_pass/abstract_typical.lib", fast = "build/bwt_pass/abstract_fast.lib" }
+lib  = { slow = "build/bwt_pass/bwt_pass_slow.lib", typical = "build/bwt_pass/bwt_pass_typical.lib", fast = "build/bwt_pass/bwt_pass_fast.lib" }
 
 [[macro]]
 name = "bwt_frame"
-lef  = "build/bwt_frame/abstract.lef"
+lef  = "build/bwt_frame/bwt_frame.lef"
 gds  = "build/bwt_frame/final.gds"
-lib  = { slow = "build/bwt_frame/abstract_slow.lib", typical = "build/bwt_frame/abstract_typical.lib", fast = "build/bwt_frame/abstract_fast.lib" }
+lib  = { slow = "build/bwt_frame/bwt_frame_slow.lib", typical = "build/bwt_frame/bwt_frame_typical.lib", fast = "build/bwt_frame/bwt_frame_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"

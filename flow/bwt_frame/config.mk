@@ -1,18 +1,26 @@
 # ----------------------------------------------------------------------------
 # config.mk: bwt_frame flow settings
 # ----------------------------------------------------------------------------
+
+# Synthesis
 DESIGN_TOP       = bwt_frame
 SYNTH_PARAMS     =
 SYNTH_BLACKBOXES =
 LEVEL_SUFFIX     =
 
+# Constraints
 FUNC_SDC         = constraints/bwt_frame.func.sdc
 SHIFT_SDC        = constraints/bwt_frame.shift.sdc
 
+# Floorplan
+# The outline holds the scan netlist, the taps and the macros at 54% of the
+# core, and the core keeps its edge rails inside the outline.
 DIE_AREA         = 0 0 108.054 159.84
 CORE_AREA        = 0.216 0.54 107.838 159.3
 MAX_LAYER        = M6
 PDN_TCL          = flow/common/partition_pdn.tcl
+
+# Placement
 PIN_LAYERS_H     = M4
 PIN_LAYERS_V     = M5
 PLACE_DENSITY    = 0.60

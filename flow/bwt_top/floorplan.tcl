@@ -13,7 +13,7 @@ set gap   5.0
 
 lassign [macro_size u_pass0] pass_width pass_height
 lassign [macro_size u_frame] frame_width frame_height
-lassign [core_box] core_left core_bottom
+set core_bottom [lindex [core_box] 1]
 
 # Pass row
 foreach k {0 1 2 3} {
