@@ -40,10 +40,24 @@ LIB_FILES      := $(foreach vt,$(ASAP7_USE_VT),\
                     $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(LIB_CORNER)_nldm_211120.lib \
                     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(LIB_CORNER)_nldm_211120.lib \
                     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(LIB_CORNER)_nldm_220123.lib)
+FAST_LIB_FILES := $(foreach vt,$(ASAP7_USE_VT),\
+                    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib \
+                    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib \
+                    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib \
+                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib \
+                    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+TYPICAL_LIB_FILES := $(foreach vt,$(ASAP7_USE_VT),\
+                    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib \
+                    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib \
+                    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib \
+                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib \
+                    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 DFF_LIB_FILE   := $(LIB_DIR)/asap7sc7p5t_SEQ_$(firstword $(ASAP7_USE_VT))_$(LIB_CORNER)_nldm_220123.lib
 SRAMS          := fakeram_256x128 fakeregfile_128x64 fakeram7_256x32
 MACROS          = $(SRAMS)
 MACRO_LIB_FILES = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+MACRO_FAST_LIB_FILES    = $(MACRO_LIB_FILES)
+MACRO_TYPICAL_LIB_FILES = $(MACRO_LIB_FILES)
 SYNTH_MACRO_LIB_FILES := $(foreach macro,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 TECH_LEF       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEF_FILES   := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -58,10 +72,11 @@ TAP_CELL_NAME          := TAPCELL_ASAP7_75t_$(PRIMARY_VT)
 RTL_FILES       = $(sort $(wildcard rtl/*.sv))
 FLOORPLAN_TCL   = flow/common/setup.tcl flow/common/floorplan.tcl flow/common/scan.tcl $(PDN_TCL)
 
-export FLOW_HOME PLATFORM_DIR THREADS LIB_FILES DFF_LIB_FILE MACRO_LIB_FILES DONT_USE_CELLS
+export FLOW_HOME PLATFORM_DIR THREADS LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES DFF_LIB_FILE MACRO_LIB_FILES DONT_USE_CELLS
 export ABC_SCRIPT ABC_CLOCK_PS ABC_LOAD_FF ABC_DRIVER_CELL TIEHI_CELL_AND_PORT
 export TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS TAP_CELL_NAME TECH_LEF SC_LEF_FILES
-export MACRO_LEF_FILES RTL_FILES PRIMARY_VT SYNTH_MACRO_LIB_FILES
+export MACRO_LEF_FILES RTL_FILES PRIMARY_VT SYNTH_MACRO_LIB_FILES MACRO_FAST_LIB_FILES
+export MACRO_TYPICAL_LIB_FILES
 
 # ----------------------------------------------------------------------------
 # Level settings
@@ -118,7 +133,7 @@ $(LEVEL_DIR)/floorplan.odb: $(LEVEL_DIR)/floorplan.inputs
 	$(call run_logged,floorplan,$(RUN_OPENROAD) flow/common/floorplan.tcl)
 
 $(LEVEL_DIR)/global_place.inputs: $(LEVEL_DIR)/floorplan.odb FORCE
-	$(call input_list,$< flow/$(LEVEL)/pins.tcl flow/common/setup.tcl flow/common/global_place.tcl $(FUNC_SDC),$(PLACE_DENSITY) $(PIN_LAYERS_H) $(PIN_LAYERS_V))
+	$(call input_list,$< flow/$(LEVEL)/pins.tcl flow/common/setup.tcl flow/common/global_place.tcl flow/common/stitch.tcl $(FUNC_SDC),$(PLACE_DENSITY) $(PIN_LAYERS_H) $(PIN_LAYERS_V))
 
 $(LEVEL_DIR)/global_place.odb: $(LEVEL_DIR)/global_place.inputs
 	$(call run_logged,global_place,$(RUN_OPENROAD) flow/common/global_place.tcl)
@@ -133,16 +148,76 @@ $(LEVEL_DIR)/place.odb: $(LEVEL_DIR)/place.inputs
 $(LEVEL_DIR)/abstract.inputs: $(LEVEL_DIR)/place.odb FORCE
 	$(call input_list,$< flow/common/abstract.tcl flow/common/setup.tcl $(FUNC_SDC),)
 
-$(LEVEL_DIR)/$(LEVEL).lef: $(LEVEL_DIR)/abstract.inputs
+$(LEVEL_DIR)/place_views/$(LEVEL).lef: $(LEVEL_DIR)/abstract.inputs
 	$(call run_logged,abstract,$(RUN_OPENROAD) flow/common/abstract.tcl)
+
+# From the clock tree on, every stage times the slow and fast corners and
+# repairs hold with the test pins free.
+POST_CTS_ENV    = STAGE_CORNERS="slow fast" SDC_FREE_TEST_PINS=1
+POST_CTS_LIBS   = $(FAST_LIB_FILES) $(MACRO_FAST_LIB_FILES)
+
+$(LEVEL_DIR)/cts.inputs: $(LEVEL_DIR)/place.odb FORCE | $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES)
+	$(call input_list,$< flow/common/setup.tcl flow/common/cts.tcl flow/common/clock_procs.tcl $(CTS_TCL) $(FUNC_SDC) $(POST_CTS_LIBS),$(CTS_SETTINGS))
+
+$(LEVEL_DIR)/cts.odb: $(LEVEL_DIR)/cts.inputs
+	$(call run_logged,cts,$(POST_CTS_ENV) $(RUN_OPENROAD) $(or $(CTS_TCL),flow/common/cts.tcl))
+	@cat $(LEVEL_DIR)/reports/cts_summary.txt
+
+$(LEVEL_DIR)/grt.inputs: $(LEVEL_DIR)/cts.odb FORCE
+	$(call input_list,$< flow/common/setup.tcl flow/common/grt.tcl flow/common/clock_procs.tcl $(FUNC_SDC) $(POST_CTS_LIBS),)
+
+$(LEVEL_DIR)/grt.odb: $(LEVEL_DIR)/grt.inputs
+	$(call run_logged,grt,$(POST_CTS_ENV) $(RUN_OPENROAD) flow/common/grt.tcl)
+	@cat $(LEVEL_DIR)/reports/grt_summary.txt
+
+$(LEVEL_DIR)/route.inputs: $(LEVEL_DIR)/grt.odb FORCE
+	$(call input_list,$< flow/common/setup.tcl flow/common/route.tcl,)
+
+$(LEVEL_DIR)/route.odb: $(LEVEL_DIR)/route.inputs
+	$(call run_logged,route,$(RUN_OPENROAD) flow/common/route.tcl)
+
+$(LEVEL_DIR)/final.inputs: $(LEVEL_DIR)/route.odb FORCE
+	$(call input_list,$< flow/common/setup.tcl flow/common/finish.tcl flow/common/clock_procs.tcl $(FUNC_SDC) $(POST_CTS_LIBS),)
+
+$(LEVEL_DIR)/final.odb: $(LEVEL_DIR)/final.inputs
+	$(call run_logged,finish,$(POST_CTS_ENV) $(RUN_OPENROAD) flow/common/finish.tcl)
+	@cat $(LEVEL_DIR)/reports/final_summary.txt
+
+# GDS
+# The technology file's LEF paths count from the DEF's folder.
+GDS_FILES       = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+                  $(PARTITION_GDS)
+PYTHON_EXE     ?= python3
+
+$(LEVEL_DIR)/gds.inputs: $(LEVEL_DIR)/final.odb FORCE
+	$(call input_list,$(LEVEL_DIR)/final.def flow/common/gds.py $(PARTITION_GDS),)
+
+$(LEVEL_DIR)/final.gds: $(LEVEL_DIR)/gds.inputs
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(LEVEL_DIR)/klayout.lyt \
+	  --lef-files $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES) --reference-dir $(LEVEL_DIR)
+	$(call run_logged,gds,klayout -zz -r flow/common/gds.py -rd def_path=$(LEVEL_DIR)/final.def \
+	  -rd lyt=$(LEVEL_DIR)/klayout.lyt -rd top=$(DESIGN_TOP) -rd gds_files="$(GDS_FILES)" -rd out=$@)
+
+# Views for the top, one corner a session, from the routed database
+$(LEVEL_DIR)/views.inputs: $(LEVEL_DIR)/final.odb FORCE
+	$(call input_list,$< $(LEVEL_DIR)/final.spef flow/common/views.tcl flow/common/setup.tcl $(FUNC_SDC),)
+
+$(LEVEL_DIR)/$(LEVEL).lef: $(LEVEL_DIR)/views.inputs
+	$(call run_logged,views_slow,STAGE_CORNERS=slow SDC_MODEL_VIEW=1 $(RUN_OPENROAD) flow/common/views.tcl)
+	$(call run_logged,views_typical,STAGE_CORNERS=typical SDC_MODEL_VIEW=1 $(RUN_OPENROAD) flow/common/views.tcl)
+	$(call run_logged,views_fast,STAGE_CORNERS=fast SDC_MODEL_VIEW=1 $(RUN_OPENROAD) flow/common/views.tcl)
 
 # The layout picture needs no display.
 IMAGE_RESOLUTION ?= 0.15
 
-$(LEVEL_DIR)/image.inputs: $(LEVEL_DIR)/place.odb FORCE
+IMAGE_STAGE ?= final
+export IMAGE_STAGE
+
+$(LEVEL_DIR)/image_$(IMAGE_STAGE).inputs: $(LEVEL_DIR)/$(IMAGE_STAGE).odb FORCE
 	$(call input_list,$< flow/common/image.tcl,$(IMAGE_RESOLUTION))
 
-$(LEVEL_DIR)/place.png: $(LEVEL_DIR)/image.inputs
+$(LEVEL_DIR)/$(IMAGE_STAGE).png: $(LEVEL_DIR)/image_$(IMAGE_STAGE).inputs
 	$(call run_logged,image,QT_QPA_PLATFORM=offscreen $(RUN_OPENROAD) flow/common/image.tcl)
 
 # Floorplan and scan targets on the placed database
@@ -157,13 +232,19 @@ check_floorplan: $(LEVEL_DIR)/$(CHECK_STAGE).odb
 script:
 	$(RUN_OPENROAD) $(SCRIPT)
 
-.PHONY: synth floorplan global_place place abstract image
-image: $(LEVEL_DIR)/place.png
+.PHONY: synth floorplan global_place place abstract image cts grt route final gds views
+image: $(LEVEL_DIR)/$(IMAGE_STAGE).png
 synth: $(LEVEL_DIR)/synth.v
 floorplan: $(LEVEL_DIR)/floorplan.odb
 global_place: $(LEVEL_DIR)/global_place.odb
 place: $(LEVEL_DIR)/place.odb
-abstract: $(LEVEL_DIR)/$(LEVEL).lef
+abstract: $(LEVEL_DIR)/place_views/$(LEVEL).lef
+cts: $(LEVEL_DIR)/cts.odb
+grt: $(LEVEL_DIR)/grt.odb
+route: $(LEVEL_DIR)/route.odb
+final: $(LEVEL_DIR)/final.odb
+gds: $(LEVEL_DIR)/final.gds
+views: $(LEVEL_DIR)/$(LEVEL).lef
 
 endif
 
@@ -205,6 +286,24 @@ abstract-%:
 image-%:
 	@$(MAKE) --no-print-directory LEVEL=$* image
 
+cts-%:
+	@$(MAKE) --no-print-directory LEVEL=$* cts
+
+grt-%:
+	@$(MAKE) --no-print-directory LEVEL=$* grt
+
+route-%:
+	@$(MAKE) --no-print-directory LEVEL=$* route
+
+final-%:
+	@$(MAKE) --no-print-directory LEVEL=$* final
+
+gds-%:
+	@$(MAKE) --no-print-directory LEVEL=$* gds
+
+views-%:
+	@$(MAKE) --no-print-directory LEVEL=$* views
+
 check-floorplan-%:
 	@$(MAKE) --no-print-directory LEVEL=$* check_floorplan
 
@@ -215,7 +314,10 @@ ci-place:
 	@$(MAKE) --no-print-directory LEVEL=bwt_pass PLACE_CHECKS=fail global_place
 	@$(MAKE) --no-print-directory LEVEL=bwt_pass CHECK_STAGE=global_place check_floorplan
 
-floorplan-bwt_top place-bwt_top: $(addprefix abstract-,$(PARTITIONS))
+# The top reads the partitions' routed views, or their placed ones with
+# VIEWS=place.
+TOP_VIEW_TARGET = $(if $(filter place,$(VIEWS)),abstract,views)
+floorplan-bwt_top place-bwt_top: $(addprefix $(TOP_VIEW_TARGET)-,$(PARTITIONS))
 endif
 
 .PHONY: FORCE
@@ -258,7 +360,7 @@ ci:
 	  else failed=$$((failed + 1)); echo "==== $$name FAILED"; fi; \
 	}; \
 	for level in $(LEVELS); do \
-	  step "bench $$level" $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/$$level; \
+	  step "bench $$level" $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$$level; \
 	done; \
 	step "place bwt_pass" $(MAKE) --no-print-directory ci-place; \
 	step "synth bwt_frame" $(MAKE) --no-print-directory synth-bwt_frame; \
@@ -279,6 +381,11 @@ signoff: place
 	@for level in $(PARTITIONS) bwt_top; do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Simulation and coverage targets
+# ----------------------------------------------------------------------------
+include $(sort $(wildcard mk/*.mk))
 
 # ----------------------------------------------------------------------------
 # Bump feed points of the top

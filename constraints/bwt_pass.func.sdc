@@ -45,7 +45,7 @@ set free_test_pins [info exists ::env(SDC_FREE_TEST_PINS)]
 
 # Functional mode holds scan shift and the macro test gating off. The flow may
 # set SDC_FREE_TEST_PINS so that it also repairs hold on the shift paths, and
-# the test pins then take the shift budget.
+# the test pins are then timed for hold alone.
 if {!$free_test_pins} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
@@ -55,7 +55,11 @@ if {!$free_test_pins} {
 # Ports
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+# The top's timing views are written without the driving cell, whose delay
+# would otherwise count into every arc of the model.
+if {![info exists ::env(SDC_MODEL_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Link budget
@@ -100,7 +104,10 @@ set_input_delay {*}$core_reference -min 0  [get_ports {ctx_sel[*]}]
 set_input_delay {*}$core_reference -max 50 [get_ports {ctx_sel[*]}]
 
 # Test pins left free
+# Their setup is timed against the 10 ns shift clock by the shift
+# constraints, so only their hold is timed here.
 if {$free_test_pins} {
-    set_input_delay {*}$core_reference -min 0    [get_ports {scan_en test_mode}]
-    set_input_delay {*}$core_reference -max 4000 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$core_reference -min 0 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$core_reference -max 0 [get_ports {scan_en test_mode}]
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
 }

@@ -6,7 +6,6 @@
 DESIGN_TOP       = bwt_top
 SYNTH_PARAMS     =
 SYNTH_BLACKBOXES = bwt_pass bwt_frame
-LEVEL_SUFFIX     =
 
 # Constraints
 FUNC_SDC         = constraints/bwt_top.func.sdc
@@ -26,14 +25,21 @@ PLACE_DENSITY    = 0.60
 IMAGE_RESOLUTION = 0.4
 
 # The partitions are hardened cells here, seen through the views written
-# from their placed databases.
+# from their routed databases. VIEWS=place reads the views of their placed
+# databases instead, in a folder of its own, to try the top early.
+VIEWS            ?= final
+LEVEL_SUFFIX     = $(if $(filter place,$(VIEWS)),-placeviews)
+VIEW_DIR         = $(if $(filter place,$(VIEWS)),/place_views)
 MACROS           =
-PARTITION_VIEWS  = $(foreach partition,bwt_pass bwt_frame,$(BUILD)/$(partition)/$(partition).lef \
-                     $(BUILD)/$(partition)/$(partition)_slow.lib)
-MACRO_LEF_FILES  = $(filter %.lef,$(PARTITION_VIEWS))
-MACRO_LIB_FILES  = $(filter %.lib,$(PARTITION_VIEWS))
+MACRO_LEF_FILES  = $(foreach partition,bwt_pass bwt_frame,$(BUILD)/$(partition)$(VIEW_DIR)/$(partition).lef)
+MACRO_LIB_FILES  = $(foreach partition,bwt_pass bwt_frame,$(BUILD)/$(partition)$(VIEW_DIR)/$(partition)_slow.lib)
+MACRO_FAST_LIB_FILES    = $(if $(VIEW_DIR),$(MACRO_LIB_FILES),$(foreach partition,bwt_pass bwt_frame,$(BUILD)/$(partition)/$(partition)_fast.lib))
+MACRO_TYPICAL_LIB_FILES = $(if $(VIEW_DIR),$(MACRO_LIB_FILES),$(foreach partition,bwt_pass bwt_frame,$(BUILD)/$(partition)/$(partition)_typical.lib))
+PARTITION_VIEWS  = $(MACRO_LEF_FILES) $(MACRO_LIB_FILES)
+PARTITION_GDS    = $(foreach partition,bwt_pass bwt_frame,$(BUILD)/$(partition)/final.gds)
 
 # The lockup latches take the partitions' scan outputs, which stay tied low
 # until the chains are stitched, so their inputs have no timing and the
 # global placement checks report them without stopping the top.
 PLACE_CHECKS     = report
+CTS_TCL          = flow/bwt_top/cts.tcl

@@ -11,14 +11,15 @@ estimate_parasitics -placement
 # of the tree, which the constraints carry as source latency, is taken out.
 set_clock_latency -source 0 [get_clocks core_clk]
 
-write_abstract_lef -bloat_occupied_layers $level_dir/$top.lef
-write_timing_model -library_name ${top}_slow -cell_name $top $level_dir/${top}_slow.lib
+file mkdir $level_dir/place_views
+write_abstract_lef -bloat_occupied_layers $level_dir/place_views/$top.lef
+write_timing_model -library_name ${top}_slow -cell_name $top $level_dir/place_views/${top}_slow.lib
 
 # Clock pin arcs
 # Before the partition's tree is built its clock is one unbuffered net, and
 # the model's clock-tree arcs from it would shift every port arc by
 # nanoseconds at the top. Those arcs are left out until the tree exists.
-set model_file [open $level_dir/${top}_slow.lib r]
+set model_file [open $level_dir/place_views/${top}_slow.lib r]
 set lines [split [read $model_file] "\n"]
 close $model_file
 set kept   {}
@@ -40,6 +41,6 @@ foreach line $lines {
   }
   lappend kept $line
 }
-set model_file [open $level_dir/${top}_slow.lib w]
+set model_file [open $level_dir/place_views/${top}_slow.lib w]
 puts -nonewline $model_file [join $kept "\n"]
 close $model_file

@@ -28,6 +28,11 @@ if {$unplaced_pins > 0} {
 
 # Global placement
 global_placement -timing_driven -routability_driven -density $density
+
+# Scan chains
+# The unstitched placement is kept, so a change of the stitching restarts here.
+write_db $level_dir/global_place_unstitched.odb
+source flow/common/stitch.tcl
 global_connect
 estimate_parasitics -placement
 
@@ -107,6 +112,7 @@ foreach net {VDD VSS} {
 }
 
 write_db $level_dir/global_place.odb
+write_verilog $level_dir/global_place.v
 
 set check_report [open $level_dir/reports/global_place_checks.txt w]
 foreach failure $failures {

@@ -1,11 +1,12 @@
 # ----------------------------------------------------------------------------
-# image.tcl: layout picture of the placed level
+# image.tcl: layout picture of a placed or routed level
 # ----------------------------------------------------------------------------
 source flow/common/setup.tcl
 
-read_db $level_dir/place.odb
+set stage $::env(IMAGE_STAGE)
+read_db $level_dir/$stage.odb
 
-# Cells, macros and pins, without the supply grid
+# Cells, macros, pins and signal wires, without the supply grid
 save_image -resolution $::env(IMAGE_RESOLUTION) \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $level_dir/place.png
+  $level_dir/$stage.png

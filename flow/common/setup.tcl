@@ -10,9 +10,26 @@ file mkdir $level_dir/reports
 # every file. They carry no arcs that the flow uses.
 suppress_message STA 1212
 
-# Slow corner views
-foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
-  read_liberty $lib
+# Views
+# Up to placement every stage reads the slow corner alone. From the clock
+# tree on, the fast corner is loaded too, so that hold is repaired where it
+# binds.
+set stage_corners [expr {[info exists ::env(STAGE_CORNERS)] ? $::env(STAGE_CORNERS) : "slow"}]
+if {$stage_corners eq "slow"} {
+  foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty $lib
+  }
+} else {
+  define_corners {*}$stage_corners
+  set corner_libs [dict create \
+    slow    [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] \
+    fast    [concat $::env(FAST_LIB_FILES) $::env(MACRO_FAST_LIB_FILES)] \
+    typical [concat $::env(TYPICAL_LIB_FILES) $::env(MACRO_TYPICAL_LIB_FILES)]]
+  foreach corner $stage_corners {
+    foreach lib [dict get $corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
 }
 
 proc read_physical_views {} {
