@@ -10,8 +10,9 @@ Design review findings
 ==========
 
 The plan was reviewed before design work by reviewers who had no part in it and
-worked concrete cases through it. A second review of the plan added R-1 to R-3, and R-4 came from the first
-run of the testbench and the cycle model and was reviewed in the same way.
+worked concrete cases through it. A second review of the plan added R-1 to R-3.
+R-4 came from the first run of the testbench and the cycle model, and R-5 from
+the four-state reset simulation.
 The table lists every finding that held, with its fix and the test or run that
 covers it. Bench runs are named by their ``+test`` argument.
 
@@ -60,4 +61,8 @@ R-3     serious   Beats paced at the host rate (one per 10.16     Ingest buffer 
 R-4     minor     Two writes a cycle from the scatter window      Every bank issues its oldest entry each cycle,  ``workload`` (FIGURE block_cycles 1,258),
                   left the workload at 1,295 to 1,301 cycles a    as the seed does (specification 7.1).           the cycle model, the scatter assertions.
                   block against 1,300 on random and text data.
+R-5     serious   A core reset released before the register       Power-up order stated: both resets low          Four-state reset simulation of the top
+                  port's first reset lets the core execute        together, ``core_rst_n`` not released before    netlist with the core reset first
+                  whatever request the port holds at power-up.    ``reg_rst_n`` has been low 4 cycles             (``RESET_CORE_FIRST``, fails as expected).
+                                                                  (interface 5.1).
 ======  ========  ==============================================  ==============================================  ==============================================

@@ -140,9 +140,10 @@ block or the ingest buffer holds a beat.
 5.1 Minimum lengths
 -------------------
 
-Both resets are asserted asynchronously and released synchronously inside the
-engine, and both clocks must run during a reset. The table gives the minimum
-lengths.
+Both resets may change at any time. Each is sampled by a two-flop
+synchronizer in every domain that uses it, so it takes effect two cycles after
+it falls and is released two cycles after it rises. Both clocks must run during
+a reset. The table gives the minimum lengths.
 
 =============  ========================  ===================================================
 reset          minimum low time          what it must clear
@@ -150,6 +151,13 @@ reset          minimum low time          what it must clear
 core_rst_n     16 core_clk cycles        synchronizer (2), distribution stations (3), every partition register
 reg_rst_n      4 reg_clk cycles          synchronizer (2), request capture and handshake
 =============  ========================  ===================================================
+
+At power-up both resets must be low together for at least the longer of the
+two minimum lengths, and ``core_rst_n`` must not rise before ``reg_rst_n`` has
+been low for 4 ``reg_clk`` cycles. The core executes any request that the
+register port holds once both are released, so a port that has not yet been
+reset can otherwise hand the core a write of whatever the port held at
+power-up.
 
 5.2 Core reset alone
 --------------------

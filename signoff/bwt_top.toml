@@ -2,7 +2,7 @@
 # bwt_top.toml: sign-off configuration of the engine top level
 # ----------------------------------------------------------------------------
 
-include = "signoff/bwt_top.limits.toml"
+include = ["signoff/bwt_top.limits.toml", "signoff/bwt_top.bumps.toml"]
 design  = "designs/bwt_top.json"
 patience = 4
 
