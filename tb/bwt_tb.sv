@@ -607,6 +607,22 @@ module bwt_tb;
     core_release_cycle = core_cycle;
   endtask
 
+  // Held low for at least `cycles` core_clk edges and released `phase` ns
+  // after a reg_clk edge, clear of any core_clk edge
+  task automatic core_reset_until(int cycles, real phase);
+    @(posedge core_clk);
+    #(core_offset());
+    core_rst_n = 1'b0;
+    repeat (cycles)
+      @(posedge core_clk);
+    @(posedge reg_clk);
+    #(phase);
+    while ($realtime - core_edge_time < 0.1 || $realtime - core_edge_time > period_ns - 0.1)
+      #0.05;
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+  endtask
+
   task automatic reg_reset_now(int cycles);
     real offset;
     offset = reg_offset();
@@ -1182,6 +1198,65 @@ module bwt_tb;
     queue_block(counter_block(16'(random.next())));
     wait_blocks(base + 2);
     expect_counts(2, 2, 0, 0);
+
+    // A core reset in each reg_clk cycle of a write's transfer. Whether the
+    // write is executed again after the reset depends on where the reset
+    // falls, so SCRATCH holds the value or its reset value.
+    reg_check_latency = 1'b0;
+    for (int k = 0; k < 10; k++) begin
+      bit [31:0] value;
+      value = 32'hC0DE_0100 | 32'(k);
+      fork
+        begin
+          reg_request(1'b1, ADDR_SCRATCH, value);
+          reg_wait_ack($sformatf("write with a core reset %0d reg_clk cycles after it was taken", k),
+                       data, acked);
+        end
+        begin
+          while (!reg_outstanding)
+            @(posedge reg_clk);
+          repeat (k)
+            @(posedge reg_clk);
+          core_reset(CORE_RESET_MIN);
+        end
+      join
+      reg_read(ADDR_SCRATCH, data);
+      if (data !== value && data !== 32'h0)
+        fail($sformatf("SCRATCH %h after a core reset %0d reg_clk cycles into a write of %h (interface 5.2)",
+                       data, k, value));
+    end
+
+    // Requests taken while the core is held in reset wait for it and are
+    // executed on the reset values, whatever the phase of the release
+    reg_write(ADDR_SCRATCH, 32'h2468_ACE0);
+    for (int k = 0; k < 4; k++) begin
+      bit        write;
+      bit [31:0] value;
+      write = k % 2 == 1;
+      value = 32'h2468_AC00 | 32'(k);
+      fork
+        core_reset_until(8 * CORE_RESET_MIN, 0.6 + 2.5 * real'(k));
+        begin
+          while (core_rst_n)
+            @(posedge core_clk);
+          repeat (3)
+            @(posedge reg_clk);
+          reg_request(write, ADDR_SCRATCH, value);
+          reg_wait_ack($sformatf("%s made while the core is in reset",
+                                 write ? string'("write") : string'("read")), data, acked);
+        end
+      join
+      if (acked && reg_ack_core_cycle <= core_release_cycle)
+        fail("reg_ack of a request made during a core reset came before the reset ended (interface 5.2)");
+      if (acked && !write && data !== 32'h0)
+        fail($sformatf("SCRATCH read %h during a core reset, executed after it on the reset value 0 (interface 5.2)",
+                       data));
+      if (write)
+        reg_expect(ADDR_SCRATCH, value, ALL_BITS, " written during a core reset");
+    end
+    reg_check_latency = 1'b1;
+    reg_expect(ADDR_CONTROL, 32'h1);
+    expect_counts(0, 0, 0, 0);
   endtask
 
   // --------------------------------------------------------------------------

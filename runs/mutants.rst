@@ -1,0 +1,178 @@
+.. ----------------------------------------------------------------------------
+.. mutants.rst: mutation check of the testbench
+.. ----------------------------------------------------------------------------
+
+==========================
+Mutation check
+==========================
+
+1 Runs
+======
+
+The sign-off mutation check draws 30 mutants over all modules of a level and
+20 more in control logic, and needs 26 and 14 of them caught. It was run alone
+at the pass and top levels, once with the testbench of commit 1ce9808 and once
+with the testbench change of section 2, on unchanged RTL and with the default
+draw, so the mutant numbers are the same in both runs. The runs before the
+change wrote to ``build/mutants/bwt_pass_before`` and
+``build/mutants/bwt_top_before``, and those after it as follows, each with
+three threads::
+
+    signoff run signoff/bwt_pass.toml -j 3 --only mutants --out build/mutants/bwt_pass
+    signoff run signoff/bwt_top.toml -j 3 --only mutants --out build/mutants/bwt_top
+
+The table gives the caught counts and the wall time of each run.
+
+=========  ==========  =========  ==============  =============  ========
+level      all before  all after  control before  control after  time s
+=========  ==========  =========  ==============  =============  ========
+bwt_top    25 of 30    26 of 30   16 of 20        16 of 20       824, 792
+bwt_pass   25 of 30    25 of 30   18 of 20        18 of 20       330, 294
+=========  ==========  =========  ==============  =============  ========
+
+Both draws now pass at the top (items of its report), and the check fails only
+on the pending row that no longer fails (from its log)::
+
+    all        pass  86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
+    control    pass  80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+    fail pending/*: nothing fails under the pending row bwt_top:mutants: remove the row
+
+The pass level still reads ``25 of 30 caught (needs 26)``. The frame level,
+which passed before, was not run again.
+
+2 Testbench change
+==================
+
+Top mutant 13 stores the acknowledge level of the register handshake inverted
+(``rtl/bwt_reg_file.sv:67``). Every reader then sees the level high while the
+port is idle, so the port drops its request after one ``reg_clk`` cycle and
+the core executes the access while the request is still high. That passes for
+a request made with the core running. A request that waits for a core reset,
+however, finds the level low once the core runs again, and if the release comes
+early in a ``reg_clk`` cycle the port never lowers its request and no
+``reg_ack`` comes. The ``core_reset`` run had no request that was held over a
+reset, because its resets last 16 core cycles and a request takes three
+``reg_clk`` cycles to reach the handshake.
+
+Two sequences were added at the end of the ``core_reset`` run, after its last
+check, so every earlier check is unchanged.
+
+* A write to ``SCRATCH`` with a core reset of the minimum length starting 0 to
+  9 ``reg_clk`` cycles after the request is taken. ``reg_ack`` must follow
+  exactly once, and ``SCRATCH`` must then hold the written value or 0
+  (interface 5.2).
+* Four requests, read and write in turn, made three ``reg_clk`` cycles into a
+  core reset of 128 core cycles, released 0.6, 3.1, 5.6 and 8.1 ns after a
+  ``reg_clk`` edge. ``reg_ack`` must come after the release, a read must
+  return the reset value 0 and a write must stand in ``SCRATCH`` afterwards
+  (interface 5.2).
+
+Mutant 13 fails the second sequence in both ``core_reset`` runs::
+
+    BENCH ERROR test=core_reset cycle=20250: read made while the core is in reset: no reg_ack within 40 reg_clk cycles (interface 4.1)
+    BENCH ERROR test=core_reset cycle=20757: write made while the core is in reset: no reg_ack within 40 reg_clk cycles (interface 4.1)
+
+The first sequence reaches the release phase of the handshake meeting a core
+reset (``rtl/bwt_reg_port.sv`` lines 93 and 94), which no run reached before.
+Its check was seen to fail on a copy of the RTL in which the port drops the
+request there instead of raising it again, and the second sequence's write
+check on a copy in which the core executes requests while it is in reset. Both
+copies were built with Verilator outside the repository and run with
+``+test=core_reset`` at seeds 1 and 2::
+
+    BENCH ERROR test=core_reset cycle=19890: write with a core reset 5 reg_clk cycles after it was taken: no reg_ack within 40 reg_clk cycles (interface 4.1)
+    BENCH ERROR test=core_reset cycle=21454: register 0x09 read 00000000, expected 2468ac01 under mask ffffffff written during a core reset (interface 4.2)
+
+The ``core_reset`` run grows from 16 to 20 us of simulated time (from 18,172
+to 22,638 core cycles at seed 1, against a watchdog of 30,000). The twelve runs
+of the top took 30 s together in the mutation check, before and after.
+
+3 Survivors
+===========
+
+The survivors of the draw over all modules were checked by reasoning from the
+RTL and by simulation. Each was run in all twelve runs with the check's mutated
+build and the changed testbench, and its logs were compared with those of the
+same build with no mutant. For the pass, a scratch copy of the bench also
+logged the ports of the four passes in the workload run. All survivors pass
+every run. The tables give each survivor and the reason that no port behaviour
+in the specification shows it.
+
+The pass mutants sit in all four passes, because the check replaces the
+module.
+
+======  =======================================  ==================================================================
+pass    change                                   reason
+======  =======================================  ==================================================================
+0       order bank 1 of group 0 read while held  The held read is repeated at the same address of the current
+                                                 group, which only the identity seed writes, and the holding
+                                                 register takes the result only when the read is fresh.
+                                                 Logs of all runs and the pass ports in the
+                                                 workload run are unchanged.
+5       load reads also flagged as forwarded     During the window each pass sends 42 to 63 extra start
+                                                 words downstream, with the values that it forwards again in
+                                                 its sort phase. The next pass stores the same values into
+                                                 its next half and still completes its load before the sort.
+                                                 The frame ignores start data. Top logs are unchanged in all
+                                                 runs.
+16      load_active cleared on a held load       A load is held only by an incoming start word, and these arrive
+                                                 from cycle 200 (upstream pass) or 600 (frame), after the load
+                                                 of cycles 0 to 127. Logs and pass ports are unchanged.
+22      reset value of load_next 2 instead of 0  load_next is read only while load_active is set, and the load
+                                                 start sets both together. Logs and pass ports are unchanged.
+30      upstream word 127 not awaited            Word 127 from upstream always arrives before the step, which
+                                                 also waits for the upstream partition's own done. Only the
+                                                 period length moves, by 1 to 3 cycles (1280 becomes 1279 or 1281
+                                                 in the paced run), and the specification fixes no exact period.
+======  =======================================  ==================================================================
+
+Mutants 5 and 30 change the pass's own ports (extra start words out of order
+on the block link, contrary to specification 5.2, and ``period_done`` before
+the upstream word 127, contrary to 4.3). The top's bench cannot see these
+links, so the pass level can reach 26 only with a bench at the pass's own
+ports.
+
+======  ==========================================  ==================================================================
+top     change                                      reason
+======  ==========================================  ==================================================================
+0       pass 3 does not await the block-done flag   The flag reaches pass 3 before the step, which also waits for
+                                                    pass 2's own done. Only timing moves (output intervals of the
+                                                    workload run of 1248 and 1246 cycles become 1246 and 1245),
+                                                    which the specification does not fix.
+14      pass 1 order bank read in test mode         A read changes no memory, test-mode outputs are not specified,
+                                                    and the core reset that ends test mode clears every register
+                                                    that could hold the read data. Logs are unchanged.
+16      clock of the chain 5 lockup latch inverted  The latch passes a constant 0 in the RTL, since the chains are
+                                                    stitched in the layout, so only its value before the first
+                                                    rising edge of core_clk changes, before any reset. Logs are
+                                                    unchanged.
+20      PERIOD counter saturates at 0xFFF7FFFF      Needs a period of about 2^32 core cycles (3.8 s).
+======  ==========================================  ==================================================================
+
+The control draws pass at both levels. Their survivors (pass 93 and 94, top
+97, 99, 100 and 101) were not analysed.
+
+4 Bench and coverage
+====================
+
+The bench check passed at all three levels with the changed testbench, in 45 s
+(top), 50 s (pass) and 54 s (frame). The coverage check passed at every level.
+The table gives its figures.
+
+=========  =====================  =====================
+level      lines                  branches
+=========  =====================  =====================
+bwt_top    939 of 939, 100%       425 of 426, 99.8%
+bwt_pass   457 of 457, 100%       197 of 197, 100%
+bwt_frame  464 of 464, 100%       219 of 219, 100%
+=========  =====================  =====================
+
+The one branch left at the top is the saturation of the period counter
+(``rtl/bwt_step_ctrl.sv:57``).
+
+5 Not run
+=========
+
+The mutation check of the frame, the gate-level simulation and the scan and
+four-state benches were not run with this change. The two RTL copies that
+showed the new checks failing are not kept in the repository.
