@@ -70,7 +70,7 @@ procedure or branch, so they give no points.
 3 Not reached
 =============
 
-The check lists two places that no run reaches::
+The check listed two places that no run reached::
 
     rtl/bwt_reg_port.sv:93   bwt_reg_port   elsif   if (!core_running) begin
     rtl/bwt_step_ctrl.sv:57  bwt_step_ctrl  else    end else if (!(&elapsed)) begin
@@ -78,15 +78,12 @@ The check lists two places that no run reaches::
 The first is the release phase of the register handshake meeting a core
 reset, in which the port raises the request again so that the core executes
 it after the reset. The interface allows it (a write may take effect twice,
-and ``reg_ack`` still follows), but the ``core_reset`` run starts its second
-reset at most 12 core cycles after the request is taken, about one
-``reg_clk`` cycle. The release phase starts only after the acknowledge level
-has crossed back, a few ``reg_clk`` cycles before ``reg_ack``. The behaviour
-is specified, so the gap stays open and no exclusion is written for it. The
-bench already has the twelve runs that the sign-off bench allows, so a test
-of it would have to go into an existing run.
+and ``reg_ack`` still follows). The ``core_reset`` run now ends with a write
+to ``SCRATCH`` and a minimum core reset 0 to 9 ``reg_clk`` cycles after the
+request is taken (``runs/mutants.rst``), which reaches it. A coverage run
+after that change gave 939 of 939 lines and 425 of 426 branches at the top.
 
-The second is the saturation of the period counter behind ``PERIOD``, which
+The second is still open. It is the saturation of the period counter behind ``PERIOD``, which
 needs a period of 2^32 core cycles (3.8 s). No simulation reaches it.
 
 The five points left out are the ``LANES`` = 1 arms of ``bwt_pass.sv`` (lines
@@ -97,5 +94,5 @@ The five points left out are the ``LANES`` = 1 arms of ``bwt_pass.sv`` (lines
 =========
 
 Toggle coverage was not measured, since the check uses it only for RTL
-without procedures. ``make ci`` runs the lock, design, bench and mutants
-groups and not yet the coverage group.
+without procedures. ``make ci`` runs the lock, design, bench, coverage and
+mutants groups.

@@ -176,3 +176,74 @@ The one branch left at the top is the saturation of the period counter
 The mutation check of the frame, the gate-level simulation and the scan and
 four-state benches were not run with this change. The two RTL copies that
 showed the new checks failing are not kept in the repository.
+
+6 Link monitors
+===============
+
+Protocol monitors on the link ports of the five partitions were written to
+catch pass mutants 5 and 30. They check these rules of the specification at
+the ports of each partition, counting cycles from ``period_step`` at that
+port.
+
+=================  ==============================================================
+specification      rule
+=================  ==============================================================
+4.1                ``period_step`` reaches all five partitions in one cycle
+4.1                exactly one ``period_done`` between steps (and after reset)
+4.3, 4.4           ``period_done`` after the window, the own and upstream
+                   block-done flags, the own and upstream start word 127
+5.2                present start words 0 to 127 once in order, absent word 127
+                   alone, none after word 127 in the period
+4.3                pass start words after the window, at least 2 cycles apart,
+                   at a fixed offset from the step, within 256 cycles
+4.4                frame start words one a cycle, not before cycle 600
+4.3                pass block words ``2j`` and ``2j+1`` at cycles ``3j+1`` and
+                   ``3j+2`` of a fixed offset, only for a present block
+4.4                frame block words in order, at least 8 cycles apart
+5.3                one-hot lane mask on every order write
+5.3, 8.2           ``ord_seed`` only from the frame's identity seed, entry equal
+                   to address, four banks a cycle, 2048 entries before its done
+2, 4.2, 7.1, 7.3   2048 order writes to distinct addresses for a present block,
+                   none for an absent one, none after the block-done flag
+7.3                one block-done flag in every period
+=================  ==============================================================
+
+The monitors must observe ports inside ``bwt_top``, and the sign-off design
+check forbids a bench that reaches inside the design (hierarchical references
+and ``bind`` alike). A copy of the repository with one such reference fails
+it::
+
+    fail bench/inside: 1 places where the bench reaches inside the design: tb/bwt_tb.sv:1630 dut.u_pass0
+
+The monitors were therefore run only in a scratch copy of the repository,
+with the monitor module added to the bench files of all three levels and
+instantiated in ``bwt_tb`` on the ports of ``dut.u_frame`` and
+``dut.u_pass0`` to ``dut.u_pass3``. The bench check passed at the pass level
+(all 12 runs, 93 s with the build), and the mutation check of the pass rose
+from 25 to 27 of 30, in 309 s with three threads. Both survivors are caught in
+the ``registers`` run::
+
+    BENCH ERROR pass0: start word 2 sent, expected word 0 in order (specification 5.2)
+    BENCH ERROR pass0: period_done before the upstream start word 127 arrived (specification 4.3)
+
+Mutants 0, 16 and 22 still survive. Six more rules were seen to fire in the
+workload run on a copy of the RTL with one fault at a time, selected by a run
+argument: a lane mask with a second bit, an order word with bit 0 cleared,
+``ord_seed`` set on pass writes, block words ``2j`` and ``2j+1`` swapped,
+``period_done`` repeated, and the step to pass 3 one cycle late. The frame's
+start and block word timing, the seed's entry values and count, the fixed
+offsets of the pass's words and the present and absent pairing were not seen
+to fail. The RTL as it stands passes all twelve runs with the monitors.
+
+Two readings of the specification were needed. The identity seed is still
+running after the first step, so "initialization" in 4.1 does not include it,
+and the seed is held to 4.4 (complete before the frame's next
+``period_done``). A pass's start words are sometimes 3 cycles apart, so "one
+word in two cycles" in 4.3 is read as at most one word in two cycles, with all
+128 words inside the first 256 sort cycles.
+
+The monitors are not in the repository, because no wiring that the design
+check allows reaches the partition ports from the top's bench. They need
+either a bench of the pass's own or a ``[[extra_bench]]`` that builds the ring
+from the partitions, which does not count at a release. The top's mutation
+check, and the frame's bench and coverage checks, were not run with them.
