@@ -133,13 +133,13 @@ $(LEVEL_DIR)/floorplan.odb: $(LEVEL_DIR)/floorplan.inputs
 	$(call run_logged,floorplan,$(RUN_OPENROAD) flow/common/floorplan.tcl)
 
 $(LEVEL_DIR)/global_place.inputs: $(LEVEL_DIR)/floorplan.odb FORCE
-	$(call input_list,$< flow/$(LEVEL)/pins.tcl flow/common/setup.tcl flow/common/global_place.tcl flow/common/stitch.tcl $(FUNC_SDC),$(PLACE_DENSITY) $(PIN_LAYERS_H) $(PIN_LAYERS_V))
+	$(call input_list,$< flow/$(LEVEL)/pins.tcl flow/common/setup.tcl flow/common/global_place.tcl flow/common/stitch.tcl $(FUNC_SDC) $(PLACE_VIEWS),$(PLACE_DENSITY) $(PIN_LAYERS_H) $(PIN_LAYERS_V))
 
 $(LEVEL_DIR)/global_place.odb: $(LEVEL_DIR)/global_place.inputs
 	$(call run_logged,global_place,$(RUN_OPENROAD) flow/common/global_place.tcl)
 
 $(LEVEL_DIR)/place.inputs: $(LEVEL_DIR)/global_place.odb FORCE
-	$(call input_list,$< flow/common/setup.tcl flow/common/place.tcl $(FUNC_SDC),)
+	$(call input_list,$< flow/common/setup.tcl flow/common/place.tcl $(FUNC_SDC) $(PLACE_VIEWS),)
 
 $(LEVEL_DIR)/place.odb: $(LEVEL_DIR)/place.inputs
 	$(call run_logged,place,$(RUN_OPENROAD) flow/common/place.tcl)
@@ -170,8 +170,13 @@ $(LEVEL_DIR)/grt.odb: $(LEVEL_DIR)/grt.inputs
 	$(call run_logged,grt,$(POST_CTS_ENV) $(RUN_OPENROAD) flow/common/grt.tcl)
 	@cat $(LEVEL_DIR)/reports/grt_summary.txt
 
+# The first full pass bounds the detailed router's iterations, so that every
+# level reaches GDS, and the routing check lists the markers left.
+DROUTE_END_ITER ?= 3
+export DROUTE_END_ITER
+
 $(LEVEL_DIR)/route.inputs: $(LEVEL_DIR)/grt.odb FORCE
-	$(call input_list,$< flow/common/setup.tcl flow/common/route.tcl,)
+	$(call input_list,$< flow/common/setup.tcl flow/common/route.tcl,$(DROUTE_END_ITER))
 
 $(LEVEL_DIR)/route.odb: $(LEVEL_DIR)/route.inputs
 	$(call run_logged,route,$(RUN_OPENROAD) flow/common/route.tcl)
@@ -375,12 +380,19 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# Partitions first, then the top, each from a clean build of its stages.
+# Partitions first, then the top, each from its routed database and GDS, and
+# then the project's own measurements. The top's level check reads the
+# partitions' runs from their default folders under build/signoff.
 .PHONY: signoff
-signoff: place
-	@for level in $(PARTITIONS) bwt_top; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || exit 1; \
-	done
+signoff:
+	@$(MAKE) --no-print-directory gds-bwt_pass gds-bwt_frame views-bwt_pass views-bwt_frame
+	@$(MAKE) --no-print-directory gds-bwt_top
+	@failed=0; \
+	for level in $(PARTITIONS) bwt_top; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory clock-targets flat-timing-all reset-sim scan-sim-all || failed=1; \
+	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Simulation and coverage targets

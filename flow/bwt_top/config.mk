@@ -36,6 +36,7 @@ MACRO_LIB_FILES  = $(foreach partition,bwt_pass bwt_frame,$(BUILD)/$(partition)$
 MACRO_FAST_LIB_FILES    = $(if $(VIEW_DIR),$(MACRO_LIB_FILES),$(foreach partition,bwt_pass bwt_frame,$(BUILD)/$(partition)/$(partition)_fast.lib))
 MACRO_TYPICAL_LIB_FILES = $(if $(VIEW_DIR),$(MACRO_LIB_FILES),$(foreach partition,bwt_pass bwt_frame,$(BUILD)/$(partition)/$(partition)_typical.lib))
 PARTITION_VIEWS  = $(MACRO_LEF_FILES) $(MACRO_LIB_FILES)
+PLACE_VIEWS      = $(MACRO_LIB_FILES)
 PARTITION_GDS    = $(foreach partition,bwt_pass bwt_frame,$(BUILD)/$(partition)/final.gds)
 
 # The lockup latches take the partitions' scan outputs, which stay tied low

@@ -6,17 +6,19 @@ source flow/common/clock_procs.tcl
 
 read_db $level_dir/place.odb
 read_constraints
-set_wire_rc -clock -layer M5
+
+# The trunk and the arms are long enough that the router takes them to M6
+# and M7, so their wires are estimated on M6.
+set_wire_rc -clock -layer M6
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 lassign [die_size] width height
 
 # Targets at the slow corner
-# Every partition pin is reached at one arrival, and the top's own flops at
-# that arrival plus the partitions' common sink target.
-set pin_target    240.0
+# Every partition pin is reached at one arrival, no earlier than 240 ps, and
+# the top's own flops at that arrival plus the partitions' common sink target.
+set pin_floor     240.0
 set sink_target   280.0
-set flop_target   [expr {$pin_target + $sink_target}]
 set trunk_master  BUFx16f_ASAP7_75t_L
 set delay_master  BUFx4_ASAP7_75t_L
 
@@ -76,8 +78,8 @@ foreach k {0 1 2 3} {
 }
 
 # Partition pins
-# Each pin has its own net from its tap, so that a delay chain can trim it
-# alone.
+# Each pin hangs on its tap's net, and a delay chain ahead of the pin trims
+# it alone.
 foreach iterm $partition_pins {
   set name [[$iterm getInst] getName]
   if {$name eq "u_frame"} {
@@ -85,19 +87,18 @@ foreach iterm $partition_pins {
   } else {
     regexp {u_pass(\d)} $name -> k
   }
-  lassign [$iterm getAvgXY] ok pin_x pin_y
-  set net [place_buffer clock_pin_$name $trunk_master [expr {$pin_x / double($units)}] \
-    [expr {$pin_y < $spine_y * $units ? $pin_y / double($units) - 2.0 : $pin_y / double($units) + 2.0}] \
-    [lindex $tap_nets $k]]
-  $iterm connect $net
+  $iterm connect [lindex $tap_nets $k]
 }
 
 # Top branches
-# The top's flops and latches join the branch of the nearest tap, and the
-# tree builder gives each branch its own tree.
+# The top's flops and latches join the branch of the nearest tap, and its
+# clock gates a second branch of that tap, so that the gated flops can be
+# trimmed apart from the others. The tree builder gives each branch its own
+# tree.
 set branch_nets {}
 foreach k {0 1 2 3} {
-  set branch_sinks($k) {}
+  set branch_sinks(flops,$k) {}
+  set branch_sinks(gates,$k) {}
 }
 foreach iterm $top_sinks {
   lassign [$iterm getAvgXY] ok x y
@@ -107,25 +108,42 @@ foreach iterm $top_sinks {
       set best $k
     }
   }
-  lappend branch_sinks($best) $iterm
+  set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "flops"}]
+  lappend branch_sinks($kind,$best) $iterm
 }
 foreach k {0 1 2 3} {
-  if {[llength $branch_sinks($k)] == 0} {
-    continue
+  foreach kind {flops gates} offset {4.0 6.0} {
+    if {[llength $branch_sinks($kind,$k)] == 0} {
+      continue
+    }
+    set net [place_buffer clock_branch_${kind}_$k $trunk_master $tap_x($k) \
+      [expr {$spine_y + $offset}] [lindex $tap_nets $k]]
+    foreach iterm $branch_sinks($kind,$k) {
+      $iterm connect $net
+    }
+    lappend branch_nets [$net getName]
+    puts "cts: branch $kind $k has [llength $branch_sinks($kind,$k)] sinks"
   }
-  set net [place_buffer clock_branch_$k $trunk_master $tap_x($k) [expr {$spine_y + 4.0}] \
-    [lindex $tap_nets $k]]
-  foreach iterm $branch_sinks($k) {
-    $iterm connect $net
-  }
-  lappend branch_nets [$net getName]
-  puts "cts: branch $k has [llength $branch_sinks($k)] sinks"
 }
 
-# Branch trees and the register clock's tree
+# Branch trees, the trees behind the top's clock gates, and the register
+# clock's tree. A gated net gets a tree only when it is listed.
+# The tree builder cannot look up escaped names, so the gated nets are
+# renamed first.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      $net rename "clock_gated_[llength $gated_nets]"
+      lappend gated_nets [$net getName]
+    }
+  }
+}
+puts "cts: [llength $gated_nets] gated nets"
 set reg_net [[[$block findBTerm reg_clk] getNet] getName]
 clock_tree_synthesis \
-  -clk_nets  [concat $branch_nets $reg_net] \
+  -clk_nets  [concat $branch_nets $gated_nets $reg_net] \
   -buf_list  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable
 detailed_placement
@@ -181,32 +199,83 @@ proc trim {iterm target prefix arrival_proc} {
 
 foreach iterm $partition_pins {
   set inst_name [[$iterm getInst] getName]
-  set pin_name  "$inst_name/[[$iterm getMTerm] getName]"
-  proc arrival_$inst_name {} "pin_arrival $pin_name"
-  # The chain goes ahead of the pin's own buffer, whose input is the load.
-  set buffer [$block findInst clock_pin_$inst_name]
-  lassign [trim [$buffer findITerm A] $pin_target "clock_pin_delay_$inst_name" arrival_$inst_name] arrival count
-  puts [format "cts: %-8s pin %6.1f ps after %d delay buffers" $inst_name $arrival $count]
+  proc arrival_$inst_name {} "pin_arrival [iterm_name $iterm]"
+}
+# Two rounds, since the first reading after the tree builder can be stale.
+foreach round {1 2} {
+  set pin_target $pin_floor
+  foreach iterm $partition_pins {
+    set inst_name [[$iterm getInst] getName]
+    set arrival [arrival_$inst_name]
+    puts [format "cts: %-8s pin arrives at %6.1f ps" $inst_name $arrival]
+    set pin_target [expr {max($pin_target, $arrival)}]
+  }
+  foreach iterm $partition_pins {
+    set inst_name [[$iterm getInst] getName]
+    lassign [trim $iterm $pin_target "clock_pin_delay_$inst_name" arrival_$inst_name] arrival count
+    puts [format "cts: %-8s pin %6.1f ps after %d delay buffers" $inst_name $arrival $count]
+  }
+}
+set flop_target [expr {$pin_target + $sink_target}]
+puts [format "cts: pin target %.1f ps, flop target %.1f ps" $pin_target $flop_target]
+
+# The clock gate of a register clock pin, or an empty name for an ungated
+# pin
+proc clock_gate_of {iterm} {
+  while {1} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
 }
 
+# Each branch is trimmed on the mean of the flops that it clocks, through
+# its clock gates for a gate branch.
+set gate_branch [dict create]
 foreach k {0 1 2 3} {
-  set buffer [$block findInst clock_branch_$k]
-  if {$buffer eq "NULL"} {
-    continue
+  foreach iterm $branch_sinks(gates,$k) {
+    dict set gate_branch [[$iterm getInst] getName] $k
   }
-  set sink_pins {}
-  foreach iterm $branch_sinks($k) {
-    lappend sink_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+foreach k {0 1 2 3} {
+  set measured(flops,$k) {}
+  set measured(gates,$k) {}
+  foreach iterm $branch_sinks(flops,$k) {
+    lappend measured(flops,$k) [iterm_name $iterm]
   }
-  proc arrival_branch_$k {} "
-    set values {}
-    foreach name {$sink_pins} {
-      lappend values \[pin_arrival \$name\]
+}
+dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set gate [clock_gate_of $iterm]
+  if {$gate ne "" && [dict exists $gate_branch $gate]} {
+    lappend measured(gates,[dict get $gate_branch $gate]) [get_full_name $pin]
+  }
+}
+foreach k {0 1 2 3} {
+  foreach kind {flops gates} {
+    set buffer [$block findInst clock_branch_${kind}_$k]
+    if {$buffer eq "NULL" || [llength $measured($kind,$k)] == 0} {
+      continue
     }
-    return \[expr {\[tcl::mathop::+ {*}\$values\] / \[llength \$values\]}\]
-  "
-  lassign [trim [$buffer findITerm A] $flop_target "clock_branch_delay_$k" arrival_branch_$k] arrival count
-  puts [format "cts: branch %d mean %6.1f ps after %d delay buffers" $k $arrival $count]
+    proc arrival_${kind}_$k {} [list sink_mean $measured($kind,$k)]
+    lassign [trim [$buffer findITerm A] $flop_target "clock_branch_delay_${kind}_$k" arrival_${kind}_$k] \
+      arrival count
+    puts [format "cts: branch %s %d mean %6.1f ps over %d flops after %d delay buffers" \
+      $kind $k $arrival [llength $measured($kind,$k)] $count]
+  }
 }
 balance_leaves $flop_target 6
 detailed_placement
@@ -217,6 +286,12 @@ foreach iterm $partition_pins {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   puts [format "cts: %-16s arrival %6.1f ps" $name [pin_arrival $name]]
 }
+
+# Hold before repair
+report_checks -path_delay min -group_path_count 40 -digits 1 -scenes fast \
+  > $level_dir/reports/cts_hold_before.txt
+report_checks -path_delay min -group_path_count 40 -digits 1 -scenes slow \
+  > $level_dir/reports/cts_hold_before_slow.txt
 
 # Repair
 repair_design

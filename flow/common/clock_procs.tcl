@@ -160,12 +160,16 @@ proc attach_macro_clock_pins {iterms target} {
 }
 
 # Insertion delay of the register clock pins at each corner, from the clock
-# port, and the spread between the earliest and latest sink.
+# port, and the spread between the earliest and latest sink. A partition's
+# clock pin is no sink here.
 proc report_tree {label} {
   set latencies [::clock_arrival::latencies]
   foreach clock [dict keys $latencies] {
     set times {}
     dict for {pin corners} [dict get $latencies $clock] {
+      if {[string match bwt_* [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} {
+        continue
+      }
       dict for {corner time} $corners {
         dict lappend times $corner [expr {$time * 1e12}]
       }

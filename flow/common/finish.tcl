@@ -11,8 +11,13 @@ set reports $level_dir/reports
 
 # Fill
 # Plain fillers only, since decap cells placed after routing can break the
-# spacing to wires already drawn.
-filler_placement "FILLER_ASAP7_75t_$::env(PRIMARY_VT) FILLERxp5_ASAP7_75t_$::env(PRIMARY_VT)"
+# spacing to wires already drawn. Each gap takes fillers of its neighbours'
+# threshold voltage.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -23,6 +28,9 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $level_dir/final.v
 # Parasitics and timing
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $level_dir/final.spef
+
+# The extraction is not annotated on its own, so the reports read it back.
+read_spef $level_dir/final.spef
 report_tree "final"
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
   -scenes slow > $reports/final_setup.txt

@@ -14,7 +14,7 @@ global_route -congestion_iterations 50 -guide_file $level_dir/route.guide
 
 detailed_route \
   -output_drc $reports/route_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter $::env(DROUTE_END_ITER) \
   -verbose 1
 
 write_db $level_dir/route.odb

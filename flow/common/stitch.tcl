@@ -131,16 +131,24 @@ if {$level ne "bwt_top"} {
     lappend chain_lines [stitch_segment "chain$chain" $scan_in $segment $scan_out]
   }
 } else {
-  # Top: scan_in[c] to the top's own core flops, then into the frame's chain c,
-  # which the RTL carries on through the passes and their lockup latches.
-  set frame    [$block findInst u_frame]
+  # Top: the RTL carries chain c from scan_in[c] through the frame and the
+  # passes to the lockup latch behind pass 3. The top's own core flops follow
+  # that latch, from east to west, so each chain ends on a flop near the
+  # scan ports and no latch drives a port.
   set flops    [serpentine [scan_flops core_clk] $bin_height]
   set segments [split_even $flops 8]
   for {set chain 0} {$chain < 8} {incr chain} {
-    set segment [keep_first_stage_inside [lindex $segments $chain]]
-    set sink    [$frame findITerm "scan_in\[$chain\]"]
-    set scan_in [$sink getNet]
-    lappend chain_lines [stitch_segment "chain$chain" $scan_in $segment $sink]
+    set keyed {}
+    foreach inst [lindex $segments $chain] {
+      lappend keyed [list [lindex [$inst getLocation] 0] $inst]
+    }
+    set segment {}
+    foreach item [lsort -integer -decreasing -index 0 $keyed] {
+      lappend segment [lindex $item 1]
+    }
+    set segment  [keep_first_stage_inside $segment]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    lappend chain_lines [stitch_segment "chain$chain" [$scan_out getNet] $segment $scan_out]
   }
 
   # Chain 8: the register clock's flops ahead of the last lockup latch
