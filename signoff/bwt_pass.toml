@@ -76,3 +76,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains after placement"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["dn_ord_seed"]
+reason = "only the frame writes the identity seed, so a pass drives the seed bit of its order link low in every period"

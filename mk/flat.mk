@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------------
+# flat.mk: flat clock targets and flat timing across the levels
+# ----------------------------------------------------------------------------
+
+STA            ?= sta
+FLAT_DIR       := $(BUILD)/flat
+CLOCK_DIR       = $(FLAT_DIR)
+FLAT_BUILD     ?= $(BUILD)
+FLAT_THREADS   ?= $(THREADS)
+SRAM_LIB_FILES := $(SYNTH_MACRO_LIB_FILES)
+SRAM_LEF_FILES := $(foreach macro,$(SRAMS),$(PLATFORM_DIR)/lef/$(macro).lef)
+RUN_STA         = $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit
+
+export FLAT_BUILD SRAM_LIB_FILES SRAM_LEF_FILES CLOCK_DIR
+
+# The tool's warnings stay in the log, and the script's own lines are shown.
+# Arguments: log file, command
+define flat_run
+	@mkdir -p $(dir $(1))
+	@start=$$(date +%s); status=0; \
+	$(2) > $(1) 2>&1 || status=$$?; \
+	grep -v -E "^(Warning|\[WARNING|\[INFO|Read spef)" $(1) || true; \
+	echo "$(notdir $(basename $(1))): $$(( $$(date +%s) - start )) s, log $(1)"; \
+	exit $$status
+endef
+
+# ----------------------------------------------------------------------------
+# Clock targets
+# ----------------------------------------------------------------------------
+# Without LEVEL the whole hierarchy is timed from the top's clock port in
+# sta. LEVEL names a partition timed alone from its final netlist, or with
+# CLOCK_STAGE (cts, grt, route) from that stage's database in openroad, on
+# the placement estimate of the parasitics. CLOCK_LIMITS names a Tcl file
+# that overrides the limits.
+CLOCK_STAGE    ?= final
+CLOCK_LIMITS   ?=
+CLOCK_RUN       = $(if $(LEVEL),$(notdir $(LEVEL_DIR))_$(CLOCK_STAGE),flat)$(if $(CLOCK_LIMITS),_$(basename $(notdir $(CLOCK_LIMITS))))
+CLOCK_TOOL      = $(if $(filter final,$(CLOCK_STAGE)),$(RUN_STA),$(OPENROAD) -no_init -no_splash -threads $(FLAT_THREADS) -exit)
+
+.PHONY: clock-targets
+clock-targets: | $(LIB_FILES) $(FAST_LIB_FILES)
+	$(call flat_run,$(FLAT_DIR)/clock_targets_$(CLOCK_RUN).log,\
+	  CLOCK_LEVEL=$(LEVEL) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_LIMITS=$(CLOCK_LIMITS) \
+	  $(CLOCK_TOOL) scripts/clock_targets.tcl)
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# One mode and one corner a session. CORNER also names the synthesis corner
+# (WC), which counts as slow here. FLAT_LIMITS names a Tcl file that
+# overrides the partition budgets.
+MODE           ?= func
+FLAT_CORNER     = $(if $(filter fast BC,$(CORNER)),fast,slow)
+FLAT_LIMITS    ?=
+FLAT_RUN        = $(MODE)_$(FLAT_CORNER)$(if $(FLAT_LIMITS),_$(basename $(notdir $(FLAT_LIMITS))))
+
+.PHONY: flat-timing flat-timing-all
+flat-timing: | $(LIB_FILES) $(FAST_LIB_FILES)
+	$(call flat_run,$(FLAT_DIR)/timing_$(FLAT_RUN).log,\
+	  FLAT_MODE=$(MODE) FLAT_CORNER=$(FLAT_CORNER) FLAT_LIMITS=$(FLAT_LIMITS) \
+	  FLAT_REPORTS=$(FLAT_DIR)/timing_$(FLAT_RUN) $(RUN_STA) scripts/flat_timing.tcl)
+
+# Every session runs even when an earlier one failed.
+flat-timing-all:
+	@failed=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(MAKE) --no-print-directory MODE=$$mode CORNER=$$corner flat-timing || failed=$$((failed + 1)); \
+	  done; \
+	done; \
+	echo "flat-timing-all: $$failed of 4 sessions failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+# Each case must fail on its own line. The clock case times the pass alone,
+# so it runs as soon as the partition is routed. The doctored netlist is a
+# copy of the real frame netlist made by the sed script, beside links to the
+# other levels' files.
+FLAT_CASE_DIR  := $(FLAT_DIR)/cases
+
+.PHONY: clock-targets-cases flat-timing-cases
+clock-targets-cases:
+	@! $(MAKE) --no-print-directory LEVEL=bwt_pass CLOCK_LIMITS=tests/cases/clock_targets_tight.tcl clock-targets
+	@grep -q "^clock-targets: FAIL skew in bwt_pass is .*, limit 10.0" \
+	  $(FLAT_DIR)/clock_targets_bwt_pass_final_clock_targets_tight.log
+	@echo "clock-targets-cases: the tight limits fail, as they must"
+
+flat-timing-cases:
+	@! $(MAKE) --no-print-directory FLAT_LIMITS=tests/cases/flat_timing_tight.tcl flat-timing
+	@grep -q "^flat-timing: FAIL .* partition pins miss their budget" $(FLAT_DIR)/timing_func_slow_flat_timing_tight.log
+	@rm -rf $(FLAT_CASE_DIR)/unlinked && mkdir -p $(FLAT_CASE_DIR)/unlinked/bwt_frame
+	@for level in bwt_pass bwt_top; do ln -s $(abspath $(FLAT_BUILD))/$$level $(FLAT_CASE_DIR)/unlinked/$$level; done
+	@ln -s $(abspath $(FLAT_BUILD))/bwt_frame/final.spef $(FLAT_CASE_DIR)/unlinked/bwt_frame/final.spef
+	@sed -f tests/cases/flat_timing_unlinked.sed $(FLAT_BUILD)/bwt_frame/final.v > $(FLAT_CASE_DIR)/unlinked/bwt_frame/final.v
+	@! $(MAKE) --no-print-directory FLAT_BUILD=$(FLAT_CASE_DIR)/unlinked FLAT_DIR=$(FLAT_CASE_DIR)/unlinked flat-timing
+	@grep -q "^flat-timing: FAIL 1 cells are not linked" $(FLAT_CASE_DIR)/unlinked/timing_func_slow.log
+	@echo "flat-timing-cases: the tight budget and the unlinked flop fail, as they must"
