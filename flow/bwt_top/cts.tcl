@@ -9,6 +9,7 @@ read_constraints
 
 # The trunk and the arms are long enough that the router takes them to M6
 # and M7, so their wires are estimated on M6.
+set ::clock_wire_layer M6
 set_wire_rc -clock -layer M6
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

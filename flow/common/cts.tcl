@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 # Clock wires
 # The tree routes on M5 and M6, whose resistance is far below the platform's
 # clock estimate.
+set ::clock_wire_layer M5
 set_wire_rc -clock -layer M5
 
 # SRAM clock pins

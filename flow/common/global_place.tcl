@@ -8,8 +8,12 @@ tee -quiet -variable sdc_messages {read_constraints}
 lassign [die_size] die_width die_height
 set density $::env(PLACE_DENSITY)
 
-# Synthesis buffers
+# Synthesis buffers and port buffers
+# Removing the synthesis buffers can leave two output ports of equal value on
+# one net, which a written netlist shows as two drivers. Every port then gets
+# a buffer of its own.
 remove_buffers
+buffer_ports
 
 # Pins
 # A first placement without pins gives the pin placer the cells' positions.

@@ -7,6 +7,7 @@ source flow/common/clock_procs.tcl
 read_db $level_dir/cts.odb
 set ::clock_tree_built 1
 read_constraints
+set ::clock_wire_layer M5
 set_wire_rc -clock -layer M5
 set reports $level_dir/reports
 

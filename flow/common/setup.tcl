@@ -42,6 +42,11 @@ proc read_physical_views {} {
 proc read_constraints {} {
   read_sdc $::env(FUNC_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  # The platform's file resets the clock wires, so a stage's own clock layer
+  # is applied again.
+  if {[info exists ::clock_wire_layer]} {
+    set_wire_rc -clock -layer $::clock_wire_layer
+  }
   set_routing_layers -signal M2-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
   set_dont_use $::env(DONT_USE_CELLS)
 }
