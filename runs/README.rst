@@ -10,11 +10,11 @@ Runs
 ===============
 
 Each row is one run of the flow on the commit named. Slack is at the slow
-corner (SS) with 5% derate, 27 ps setup uncertainty and ideal clocks, from the
-placement estimate of the parasitics. Hold is before any hold repair, because
-no clock tree is built yet. No run has reached routing, so the overflow is that
-of a trial global route on the placed database (not a flow stage), and DRC
-counts do not exist yet. The table lists the runs.
+corner (SS) with 5% derate and 27 ps setup uncertainty, and hold at the fast
+corner (FF). The placed rows (P-1 to T-1) have ideal clocks and the placement
+estimate of the parasitics, hold before any repair, and the overflow of a
+trial global route. The routed rows come from the sign-off command's own
+extraction for the partitions and from the flow's final report for the top; DRC is the count of router markers left. The table lists the runs.
 
 ======  =========  =========  ========  ===========  ========  ===========  ========  =====  ===========  ===============
 run     level      stage      commit    WNS ps       TNS ps    hold ps      overflow  DRC    cells        cell area um2
@@ -23,6 +23,9 @@ P-1     bwt_pass   place      84b68e8   -227.3       -34,344   -8.2         \-  
 P-2     bwt_pass   place      105938c   +2.4         0         -8.2         0         \-     28,738       3,964
 F-1     bwt_frame  place      105938c   +33.5        0         -8.2         0         \-     30,835       4,196
 T-1     bwt_top    place      105938c   +149.2       0         -8.3         0         \-     11,612       2,764
+P-3     bwt_pass   route      dcee1fa   -15.7        -70.7     -4.4         0         57     33,586       4,580
+F-2     bwt_frame  route      dcee1fa   -15.0        -78.4     \-           0         26     \-           4,859
+T-2     bwt_top    route      dcee1fa   -54.0        -54.0     +0.6         0         38     17,489       3,230
 ======  =========  =========  ========  ===========  ========  ===========  ========  =====  ===========  ===============
 
 P-1 is the first placement, timed again with scan_en and test_mode held at 0
@@ -54,4 +57,14 @@ The records are these:
   fixes,
 * ``bwt_pass_place.rst``, ``bwt_frame_place.rst`` and ``bwt_top_place.rst``:
   each level's placement runs, critical path and layout picture,
-* ``flow_checks.rst``: the placement checks, each seen failing on a bad input.
+* ``flow_checks.rst``: the placement checks, each seen failing on a bad input,
+* ``clock_tree.rst``: the partition and top clock trees, how they were chosen
+  and what they missed,
+* ``first_full_pass.rst``: every level to GDS and its sign-off run, with the
+  stage times and ``bwt_*_final.png``,
+* ``flat_timing.rst``: the flat clock targets and flat timing of the routed
+  levels,
+* ``simulations.rst``: the four-state reset and scan shift simulations,
+* ``coverage.rst`` and ``mutants.rst``: code coverage and the mutation check,
+* ``signoff.csv``: the figures of each recorded sign-off run, written by the
+  sign-off command.

@@ -10,35 +10,54 @@ identical pass partitions and a top, with 54 SRAM macros. Blocks enter on a
 sideband. The specification is in `doc/specification.rst` and the ports and
 registers in `doc/interface.rst`.
 
-![placed top](runs/bwt_top_place.png)
+![routed top](runs/bwt_top_final.png)
 
 ## Status
 
-The design is not signed off. The RTL of every level is at full size, the
-testbench passes on it, and every level is placed. Clock trees, routing, GDS
-and the whole sign-off run are not done yet; `signoff/pending` lists every
-open check with its reason.
+The design is not signed off. Every level has been taken once from synthesis
+through clock trees and routing to GDS and a whole sign-off run (the first
+full pass, `runs/first_full_pass.rst`), with the detailed router bounded at
+three iterations, so the work left is known. The RTL is frozen (below).
+`signoff/pending` lists every open check with its figure.
 
 The table gives the targets of the specification against measured results.
-Each figure names the commit and the run that produced it.
+Each figure names the commit and the run that produced it. Figures at the
+SRAM pins rest on the abstract SRAM views and are estimates.
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
 | sustained block rate (workload) | at most 1,300 cycles a block | 1,258 | 36f91ef, `signoff run signoff/bwt_top.toml --only lock,design,bench` | met |
 | block rate, source at one beat per 10 cycles | at most 1,300 | 1,280 | 36f91ef, same run (`bench_paced_block_cycles`) | met |
 | worst single period in the workload | no limit | 1,363 (205-byte gradient, as the model predicts) | 36f91ef, same run | known weakness |
-| placed setup slack at SS, bwt_pass | no worse than -44 ps | +2.4 ps (estimate, abstract SRAM views) | 105938c, run P-2 | met |
-| placed setup slack at SS, bwt_frame | no worse than -44 ps | +33.5 ps (estimate, abstract SRAM views) | 105938c, run F-1 | met |
-| placed setup slack at SS, bwt_top | no worse than -44 ps | +149.2 ps (estimate, partition abstracts) | 105938c, run T-1 | met |
-| starting utilization of each partition | 54% | pass 54.7%, frame 54.1% at floorplan | 105938c, runs P-2, F-1 | met |
-| SLVT share of cells | at most 25% | pass 8.5%, frame 12.1%, top 7.1% (placed) | 105938c, runs P-2, F-1, T-1 | met at placement |
-| mutants caught, all / control | 85% / 70% | frame 100% / 85%, pass 83% / 90%, top 83% / 80% | 8fad836, `--only mutants` | open for pass and top |
-| clock insertion delay, flat | at most 595 ps | not measured, no clock tree yet | \- | open |
-| clock skew within a partition / across the hierarchy | 80 ps / 100 ps | not measured | \- | open |
-| hold buffers | under 10% of cell area | not measured | \- | open |
-| static IR drop | 3% (2.5% top, 0.5% partitions) | not run | \- | open |
-| flat timing, both modes and corners | no violation | not run | \- | open |
-| sign-off command at every level | SIGNOFF PASS | lock, design, bench and early pass; the rest is pending | 8fad836 | open |
+| code coverage, lines / branches | at least 90% / 90% | top 100% / 99.8%, pass and frame 100% / 100% | 3a833af, `--only coverage` (`runs/coverage.rst`) | met |
+| mutants caught, all | 85% (26 of 30) | frame 30, top 26, pass 25 | 3a833af, `--only mutants` (`runs/mutants.rst`) | open for the pass |
+| routed setup slack at SS, bwt_pass / bwt_frame | at least 0 | -15.7 ps / -15.0 ps (estimate at the SRAM pins) | dcee1fa, `signoff run --record` | open |
+| routed hold slack at FF, bwt_pass | at least 0 | -4.4 ps on 5 SRAM write-data pins (estimate) | dcee1fa, same run | open |
+| flat timing, func, SS / FF | no violation | setup -70.2 ps, hold -4.4 ps | dcee1fa, `make flat-timing-all` (`runs/flat_timing.rst`) | open |
+| flat timing, shift, SS / FF | no violation | setup +270.8 ps, hold +4.8 ps; most flops have no capture edge in shift (see the record) | dcee1fa, same run | open |
+| clock insertion delay, flat | at most 595 ps | 548.7 ps | dcee1fa, `make clock-targets` | met |
+| clock skew within a partition | at most 80 ps (50 by specification 11.2) | pass 63.1 ps, frame 79.6 ps | dcee1fa, same run | met at 80, open at 50 |
+| clock skew across the hierarchy | at most 100 ps | 116.6 ps | dcee1fa, same run | open |
+| partition clock pins | 240 ps, matched within 10 ps | 238.4 to 276.2 ps | dcee1fa, same run | open |
+| hold buffers | under 10% of cell area | pass 5.7%, frame 5.9%, top 13.6% | dcee1fa, same run | open for the top |
+| SLVT share of cells | at most 25% | pass 7.7%, frame 10.5%, top 5.2% | dcee1fa, same run | met |
+| static IR drop | 2.5% top, 0.5% partitions | pass 1.14% | dcee1fa, pass `signoff run` | open |
+| routing markers after the bounded router | none | pass 57, frame 26, top 38 | dcee1fa, flow `route` stage | open |
+| four-state reset, scan shift | no unknown control output, every chain shifts | pass (RTL, top netlist; chains of the placed and globally routed levels) | 872b1d1, `make reset-sim`, `make scan-sim-all` (`runs/simulations.rst`) | met, not yet on the final netlists |
+| sign-off command at every level | SIGNOFF PASS | pass OPEN (20 checks pass); frame and top in `runs/first_full_pass.rst` | dcee1fa | open |
+
+The RTL is frozen at commit 36f91ef: the runs of the first full pass called
+for no change to the logic. Any later RTL change needs a reason from a
+report, a review or a failing test. Two such reasons are known: the
+assertions of the partitions are qualified by the registered partition
+reset, which stops every gate-level run before the reset arrives, and the
+power-up reset order (review item R-5) is stated in the interface rather
+than enforced.
+
+The sign-off command `signoff` is a tool that the project needs; only its
+SIGNOFF PASS signs a level off. The project's own scripts measure only what
+it does not: scan shift, four-state reset, flat timing, the clock targets,
+utilization and SLVT share, and the floorplan rules.
 
 ## Build and test
 
@@ -49,10 +68,12 @@ sign-off and is needed to judge every level.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: lock, design and bench of every level, the pass flow through global placement, early sign-off of every level, the floorplan check and the model (this is the test command) |
+| `make ci` | the CI checks: lock, design, bench, coverage and mutants of every level, the pass flow through global placement, early sign-off of every level, the floorplan check and the model (this is the test command) |
 | `make model` | the reference model against a direct sort on the project's cases, and the cycle model |
 | `make synth` / `make place` | synthesis and placement of every level, into `build/` |
-| `make signoff` | every level from a clean checkout through the flow and the sign-off command |
+| `make views-bwt_pass`, `make gds-bwt_top` and the like | a level through the clock tree, routing, fill, GDS and its timing views |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then `clock-targets`, `flat-timing-all`, `reset-sim` and `scan-sim-all` |
+| `make coverage` | the sign-off coverage check of every level |
 
 `.ci/run` installs what CI needs and runs `make ci`.
 
