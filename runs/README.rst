@@ -24,7 +24,7 @@ P-2     bwt_pass   place      105938c   +2.4         0         -8.2         0   
 F-1     bwt_frame  place      105938c   +33.5        0         -8.2         0         \-     30,835       4,196
 T-1     bwt_top    place      105938c   +149.2       0         -8.3         0         \-     11,612       2,764
 P-3     bwt_pass   route      dcee1fa   -15.7        -70.7     -4.4         0         57     33,586       4,580
-F-2     bwt_frame  route      dcee1fa   -15.0        -78.4     \-           0         26     \-           4,859
+F-2     bwt_frame  route      dcee1fa   -15.0        -78.4     +6.4         0         26     36,074       4,866
 T-2     bwt_top    route      dcee1fa   -54.0        -54.0     +0.6         0         38     17,489       3,230
 ======  =========  =========  ========  ===========  ========  ===========  ========  =====  ===========  ===============
 

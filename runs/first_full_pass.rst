@@ -74,18 +74,46 @@ these:
 * ``electrical``: three slews up to 348 ps against 320, and nine ports that
   meet logic without a buffer.
 
-The frame's run showed the same kinds of miss and two more. Removing the
+The frame's run is OPEN as well, with 16 checks passing: setup -15.0 ps at
+SS on 15 endpoints of the histogram loop, hold +6.4 ps, clock skew 50.2 ps,
+36,074 cells, 4,866 um2 of cells at 58.6%, and 20 router markers in the
+check's own run. It showed two misses more than the pass. Removing the
 synthesis buffers at global placement left four pairs of equal frame outputs
 on shared nets, which the written netlist shows as two drivers and a loop,
 so equiv, rtl and structure fail there. The locked limits give a macro power
 for ``fakeram7_256x32``, which the frame does not contain, and the power and
-IR checks stop on it. Commit 4b99646 buffers every port after the synthesis
+IR checks stop on it; that limit misstates the frame and is listed in
+``signoff/pending``. Commit 4b99646 buffers every port after the synthesis
 buffers go, which also answers the ports without a buffer; it is not yet
 run.
+
+The top's whole run (``signoff run signoff/bwt_top.toml -j 6 --record``)
+had finished every check but drc and levels when this pass landed. Of those,
+structure, antenna, equiv, rtl, grid, placement, parasitics, corners, macros,
+power, clocks, exceptions, sdc and bench passed. These stay open:
+
+* ``crossings``: the register port's sources were named as in the RTL, which
+  the flattened netlist does not keep. Named as in the netlist (this commit),
+  a run of the check alone leaves only the four station flops that carry the
+  passes' constant seed bit,
+* ``constrained``: the same four flops, which the passes' views give no timed
+  input,
+* ``slack``: setup -54.0 ps at SS on one endpoint, the lockup latch behind
+  pass 3 into the first top flop of its chain,
+* ``electrical``: 69 slews up to 502 ps against 320 on long top nets, and 11
+  ports without a buffer,
+* ``ir``: 9.10% on VDD and 10.25% on VSS against 2.5%, worst inside
+  ``u_pass3`` and ``u_pass2``, not analysed yet,
+* ``lvs``: 23 shorts, most of them pairs of ``frame_dn`` bits that the
+  frame's shared output nets join,
+* ``routing``: the markers that the bounded router left,
+* ``gatesim``: as in the partitions.
 
 3 Not run or not finished
 =========================
 
 No ECO stage exists yet, so the last setup and hold misses and the router's
-markers stand as the runs left them. The top's whole run is recorded in
-``README.rst`` of this folder as far as it finished in this pass.
+markers stand as the runs left them. The top's drc and levels checks had not
+finished, so its run is not in ``signoff.csv``. The scan shift and
+four-state reset simulations were not rerun on the final netlists, whose
+frame netlist carries the shared output nets above.

@@ -82,6 +82,9 @@ reason = "lockup latches join the scan chains at every partition boundary and at
 # Crossings
 # ============================================================================
 
+# Synthesis flattens the register port and file, so each source is named as
+# in the netlist.
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "reg_rst_n"]
@@ -90,22 +93,22 @@ reason = "each raw reset is sampled by a two-flop synchronizer in each domain th
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg_port.request_level"]
+from   = ["request_level"]
 reason = "request level of the four-phase handshake, into the core's two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg_file.acknowledge_level"]
+from   = ["acknowledge_level"]
 reason = "acknowledge level of the four-phase handshake, into the register port's two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_reg_port.request_write", "u_reg_port.request_address", "u_reg_port.request_data"]
+from   = ["request_write", "request_address", "request_data"]
 reason = "request fields held from capture until the acknowledge returns, read by the core only after the request level"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_reg_file.response_data"]
+from   = ["response_data"]
 reason = "read data held by the core from the acknowledge until the request level falls, captured after the acknowledge level"
 
 # ============================================================================

@@ -41,10 +41,11 @@ SRAM pins rest on the abstract SRAM views and are estimates.
 | partition clock pins | 240 ps, matched within 10 ps | 238.4 to 276.2 ps | dcee1fa, same run | open |
 | hold buffers | under 10% of cell area | pass 5.7%, frame 5.9%, top 13.6% | dcee1fa, same run | open for the top |
 | SLVT share of cells | at most 25% | pass 7.7%, frame 10.5%, top 5.2% | dcee1fa, same run | met |
-| static IR drop | 2.5% top, 0.5% partitions | pass 1.14% | dcee1fa, pass `signoff run` | open |
+| static IR drop, partitions | at most 0.5% | pass 1.14%; frame not computed (limit names a macro it lacks) | dcee1fa, partition `signoff run` | open |
 | routing markers after the bounded router | none | pass 57, frame 26, top 38 | dcee1fa, flow `route` stage | open |
 | four-state reset, scan shift | no unknown control output, every chain shifts | pass (RTL, top netlist; chains of the placed and globally routed levels) | 872b1d1, `make reset-sim`, `make scan-sim-all` (`runs/simulations.rst`) | met, not yet on the final netlists |
-| sign-off command at every level | SIGNOFF PASS | pass OPEN (20 checks pass); frame and top in `runs/first_full_pass.rst` | dcee1fa | open |
+| sign-off command at every level | SIGNOFF PASS | pass OPEN (20 checks pass), frame OPEN (16 pass), top: every check but drc and levels run, none failing outside `signoff/pending` | dcee1fa, `signoff run --record` (`runs/first_full_pass.rst`) | open |
+| static IR drop, top | at most 2.5% | 9.10% VDD, 10.25% VSS | dcee1fa, top `signoff run` | open |
 
 The RTL is frozen at commit 36f91ef: the runs of the first full pass called
 for no change to the logic. Any later RTL change needs a reason from a
