@@ -187,13 +187,19 @@ $(LEVEL_DIR)/route.inputs: $(LEVEL_DIR)/grt.odb FORCE
 $(LEVEL_DIR)/route.odb: $(LEVEL_DIR)/route.inputs
 	$(call run_logged,route,$(RUN_OPENROAD) flow/common/route.tcl)
 
-# Timing ECO on the routed and extracted database by threshold-voltage swaps,
-# which leave every wire in place
+# ECO on the routed and extracted database. Port buffers, drive and hold
+# repairs and cell moves are routed incrementally, and threshold-voltage
+# swaps follow, which leave every wire in place. The hold margin is in ps.
+ECO_TCL         ?= flow/common/eco.tcl
+ECO_HOLD_MARGIN ?= 5
+ECO_MOVES       ?=
+export ECO_HOLD_MARGIN ECO_MOVES
+
 $(LEVEL_DIR)/eco.inputs: $(LEVEL_DIR)/route.odb FORCE
-	$(call input_list,$< flow/common/setup.tcl flow/common/eco.tcl flow/common/extract.tcl flow/common/clock_procs.tcl $(FUNC_SDC) $(POST_CTS_LIBS),)
+	$(call input_list,$< flow/common/setup.tcl $(ECO_TCL) flow/common/extract.tcl flow/common/clock_procs.tcl $(FUNC_SDC) $(POST_CTS_LIBS),$(ECO_HOLD_MARGIN) $(ECO_MOVES) $(DROUTE_END_ITER))
 
 $(LEVEL_DIR)/eco.odb: $(LEVEL_DIR)/eco.inputs
-	$(call run_logged,eco,$(POST_CTS_ENV) $(RUN_OPENROAD) flow/common/eco.tcl)
+	$(call run_logged,eco,$(POST_CTS_ENV) $(RUN_OPENROAD) $(ECO_TCL))
 	@cat $(LEVEL_DIR)/reports/eco_summary.txt
 
 $(LEVEL_DIR)/final.inputs: $(LEVEL_DIR)/eco.odb FORCE

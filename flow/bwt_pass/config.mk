@@ -25,3 +25,9 @@ PIN_LAYERS_H     = M4
 PIN_LAYERS_V     = M5
 PLACE_DENSITY    = 0.60
 IMAGE_RESOLUTION = 0.2
+
+# ECO
+# The repairs' incremental detailed route stopped twice at its third
+# iteration with DRT-1231 (no access point for
+# u_store.g_copy[0].held[109]$_DFF_P_/SE), so the pass takes the swaps alone.
+ECO_TCL          = flow/common/eco_swap.tcl

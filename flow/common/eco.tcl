@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl: threshold-voltage ECO on the routed database
+# eco.tcl: repairs and threshold-voltage ECO on the routed database
 # ----------------------------------------------------------------------------
 source flow/common/setup.tcl
 source flow/common/clock_procs.tcl
@@ -16,15 +16,114 @@ set reports $level_dir/reports
 # router's own checks by the thousand. Its one rule set is read into each
 # corner on its own, since one read left the fast corner on the slow
 # corner's wires.
-exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/common/extract.tcl \
-  >& $level_dir/logs/extract.log
-foreach corner $stage_corners {
-  read_spef -corner $corner $level_dir/route.spef
+proc extract {stage} {
+  global level_dir stage_corners
+  exec env EXTRACT_STAGE=$stage openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+    flow/common/extract.tcl >& $level_dir/logs/extract_$stage.log
+  foreach corner $stage_corners {
+    read_spef -corner $corner $level_dir/$stage.spef
+  }
 }
+extract route
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
   -scenes slow > $reports/eco_before_setup.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 -scenes fast > $reports/eco_before_hold.txt
 report_stage_summary eco_before
+
+# Physical repairs
+# The nets of every new, moved or resized cell lose their wires and are
+# routed again, incrementally, while every other wire stays as routed.
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set_global_routing_layer_adjustment M2-$::env(MAX_LAYER) 0.25
+set_global_routing_layer_adjustment M2 0.5
+global_route -start_incremental
+set units [$block getDbUnitsPerMicron]
+
+# Cell moves
+# A level lists cells by name pattern with an offset in um, each moved and
+# then legalized with the rest.
+foreach {pattern dx dy} $::env(ECO_MOVES) {
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + int($dx * $units)}] [expr {$y + int($dy * $units)}]
+      puts "eco: [$inst getName] moved by $dx $dy um"
+    }
+  }
+}
+
+# Port buffers
+# The scan outputs are stitched after the ports are buffered, so they meet
+# their last register directly.
+set port_master BUFx4_ASAP7_75t_$::env(PRIMARY_VT)
+set port_count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -net [$net getName] -buffer_cell $port_master -load_pins [get_ports [$bterm getName]] \
+    -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+    -buffer_name eco_port_$port_count
+  incr port_count
+}
+puts "eco: $port_count output ports buffered"
+
+# Drive repair on the extracted slews
+repair_design -slew_margin 10 -cap_margin 10
+
+# Hold repair
+# The margin covers the hold that a partition loses in flat timing.
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+detailed_placement
+check_placement -verbose
+
+# Touched nets
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq
+      [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route \
+  -output_drc $reports/eco_route_drc.rpt \
+  -droute_end_iter $::env(DROUTE_END_ITER) \
+  -verbose 1
+write_db $level_dir/eco_route.odb
+extract eco_route
+report_stage_summary eco_route
 
 # Threshold-voltage swaps
 # The three flavours of a cell share its outline and pins, so a swap leaves
