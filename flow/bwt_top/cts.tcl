@@ -243,6 +243,23 @@ clock_tree_synthesis \
   -clk_nets  [concat $branch_nets $gated_nets $reg_net] \
   -buf_list  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable
+
+# Latch drivers
+# The latches of an arm lie beside the scan inputs that they feed, over half
+# the die, and their branch tree reached them at 142 ps of clock slew at TT
+# against 60. Each latch therefore gets a driver of its own beside it.
+set latch_count 0
+foreach side_taps {{0 1} {2 3}} {
+  foreach iterm [concat $branch_sinks(latches,[lindex $side_taps 0]) $branch_sinks(latches,[lindex $side_taps 1])] {
+    lassign [$iterm getAvgXY] ok x y
+    set net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [place_buffer clock_latch_$latch_count BUFx4_ASAP7_75t_L \
+      [expr {$x / double($units)}] [expr {$y / double($units)}] $net]
+    incr latch_count
+  }
+}
+puts "cts: $latch_count latch drivers"
 detailed_placement
 
 set ::clock_tree_built 1
@@ -514,12 +531,14 @@ foreach iterm $partition_pins {
     [pin_arrival $name slow] [pin_arrival $name fast]]
 }
 
-# Clock wires at double width and spacing
+# Clock wires at double spacing
 # Only the trunk and the H-tree, the long nets from the port to the taps,
 # take the rule. With it on every clock net, the detailed router's first
 # pass over the top had 35,176 markers at 70% after 31 minutes, so the
-# branches and leaves keep the default rule.
-create_ndr -name clock_double -spacing {*2} -width {*2}
+# branches and leaves keep the default rule. The rule keeps the default
+# width, because the deck forbids even multiples of the minimum width
+# (M4.W.3, M5.W.3) and bends in wide wires (M5.AUX.3, M7.AUX.3).
+create_ndr -name clock_double -spacing {*2}
 foreach net [$block getNets] {
   if {[regexp {^clock_(trunk|hub|arm|tap)_} [$net getName]] || [$net getName] eq [$port_net getName]} {
     assign_ndr -ndr clock_double -net [$net getName]
