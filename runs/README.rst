@@ -29,6 +29,8 @@ T-2     bwt_top    route      dcee1fa   -54.0        -54.0     +0.6         0   
 P-4     bwt_pass   route      3a237b1   +1.2         0         +4.6         0         1      33,800       4,599
 F-3     bwt_frame  route      3a237b1   +0.3         0         -0.3         0         0      36,268       4,888
 T-3     bwt_top    route      ca49b08   0.0          0         -14.5        0         15     16,458       3,096
+F-4     bwt_frame  route      663af12   +1.3         0         +5.5         0         0      36,286       4,890
+T-4     bwt_top    route      8841b4d   0.0          0         +4.1         0         0      16,455       3,095
 ======  =========  =========  ========  ===========  ========  ===========  ========  =====  ===========  ===============
 
 P-1 is the first placement, timed again with scan_en and test_mode held at 0
@@ -52,6 +54,9 @@ bwt_top    13     10         178           104    \-
 
 The records are these:
 
+* ``third_pass.rst``: the ECO's repairs with incremental routing, the
+  top's latch drivers and trunk rule, and the frame's and top's sign-off
+  runs,
 * ``second_pass.rst``: the second full pass, with the ECO stage, the new
   grids and clock tree, and every level's sign-off run,
 * ``synthesis.rst``: synthesis settings, cell counts and the outline sizes

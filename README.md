@@ -14,15 +14,16 @@ registers in `doc/interface.rst`.
 
 ## Status
 
-The design is not signed off. Every level has been taken twice from
-placement through clock trees, routing and fill to GDS. The second pass
-(`runs/second_pass.rst`) added a threshold-voltage ECO stage on the routed
-database, let the detailed router run to ten iterations, halved the
-partitions' M5 strap pitch, rebuilt the top's supply mesh and clock tree, and
-gave the pass partition a bench of its own ports. The partitions' sign-off
-runs of the second pass, the top's included, are recorded in
-`runs/signoff.csv`. The RTL is frozen (below). `signoff/pending`
-lists every open check with its figure.
+The design is not signed off. Every level has been taken from placement
+through clock trees, routing and fill to GDS, and the second pass
+(`runs/second_pass.rst`) did so again with new grids, a new top clock tree
+and a threshold-voltage ECO. The third pass (`runs/third_pass.rst`) added
+port buffers, drive and hold repair with incremental routing to the ECO
+stage, which the frame and the top take and the pass does not yet, gave each
+top lockup latch its own clock driver and took the trunk's non-default rule
+to double spacing at the default width. The sign-off runs are recorded in
+`runs/signoff.csv`. The RTL is frozen (below). `signoff/pending` lists every
+open check with its figure.
 
 The table gives the targets of the specification against measured results.
 Each figure names the commit and the run that produced it. Figures at the
@@ -35,23 +36,23 @@ SRAM pins rest on the abstract SRAM views and are estimates.
 | worst single period in the workload | no limit | 1,363 (205-byte gradient, as the model predicts) | 36f91ef, same run | known weakness |
 | code coverage, lines / branches | at least 90% / 90% | top 100% / 99.8%, pass and frame 100% / 100% | 3a833af, `--only coverage` (`runs/coverage.rst`) | met |
 | mutants caught, all | 85% (26 of 30) | frame 30, top 26, pass 27 (25 with the top's bench alone, which is what counts at a release) | adb46b6, `--only mutants` (`runs/mutants.rst`) | met, open for a release |
-| routed setup slack at SS, bwt_pass / bwt_frame | at least 0 | +1.2 ps / +0.3 ps (estimate at the SRAM pins) | 3a237b1, `signoff run --record` | met |
-| routed hold slack at FF, bwt_pass / bwt_frame | at least 0 | +4.6 ps / -0.3 ps on one SRAM write-data pin (estimate) | 3a237b1, same runs | open for the frame |
-| clock skew within a partition, sign-off | 50 ps (specification 11.2) | pass 42.6 ps, frame 48.9 ps | 3a237b1, same runs | met |
-| static IR drop, partitions | at most 0.5% | pass 0.52% VDD, 0.60% VSS; frame not computed (limit names a macro it lacks) | 3a237b1, same runs | open |
-| routing markers after the router | none | pass 1, frame 0 | d192639, flow `route` stage (`runs/second_pass.rst`) | open for the pass |
-| partition clock pins, flat routed | 240 ps, matched within 10 ps | 238.3 to 254.2 ps (u_pass2 252.0, u_pass3 254.2) | ca49b08, `make clock-targets` | open |
-| hold buffers | under 10% of cell area | pass 5.3%, frame 4.8%, top 11.4% | ca49b08, same run | open for the top |
-| flat timing, func, SS / FF | no violation | setup 0.0 ps (latch borrowing), hold -14.5 ps at FF | ca49b08, `make flat-timing-all` | open |
-| flat timing, shift, SS / FF | no violation | setup +360.1 ps, hold -8.5 ps; most flops have no capture edge in shift (`runs/flat_timing.rst`) | ca49b08, same run | open |
-| clock insertion delay, flat | at most 595 ps | 545.7 ps | ca49b08, `make clock-targets` | met |
-| clock skew across the hierarchy, flat | at most 100 ps | 89.9 ps (116.6 in the first pass) | ca49b08, same run | met |
-| SLVT share of cells | at most 25% | pass 7.6%, frame 10.5%, top 4.4% | 3a237b1 and ca49b08, flow reports | met |
-| four-state reset, scan shift | no unknown control output, every chain shifts | reset: pass on the RTL and on the top's final netlist; scan shift: pass on the final netlists of all three levels | ca49b08, `make reset-sim`, `make reset-sim-gates LEVEL=bwt_top`, `make scan-sim LEVEL=... NETLIST=final.v` | met |
+| routed setup slack at SS, bwt_pass / bwt_frame | at least 0 | +1.2 ps / +1.3 ps (estimate at the SRAM pins) | 3a237b1 / 663af12, `signoff run --record` | met |
+| routed hold slack at FF, bwt_pass / bwt_frame | at least 0 | +4.6 ps / +5.5 ps (estimate) | 3a237b1 / 663af12, same runs | met |
+| clock skew within a partition, sign-off | 50 ps (specification 11.2) | pass 42.6 ps, frame 48.7 ps | 3a237b1 / 663af12, same runs | met |
+| static IR drop, partitions | at most 0.5% | pass 0.52% VDD, 0.60% VSS (cell rails ending 2.5 um past their last strap via by the SRAMs); frame not computed (limit names a macro it lacks) | 3a237b1, same runs | open |
+| routing markers after the router | none | pass 1, frame 0, top 0 | d192639 (pass), 663af12 (frame), 8841b4d (top), flow `route` and `eco` stages | open for the pass |
+| partition clock pins, flat routed | 240 ps, matched within 10 ps | 225.0 to 234.7 ps (spread 9.7 ps) | 8841b4d, `make clock-targets` | open |
+| hold buffers | under 10% of cell area | pass 5.3%, frame 4.8%, top 11.2% | 8841b4d, same run | open for the top |
+| flat timing, func, SS / FF | no violation | setup 0.0 ps (latch borrowing), hold -6.7 ps at FF (s_axis_tdata[4] into the ingest register) | 8841b4d, `make flat-timing-all` | open |
+| flat timing, shift, SS / FF | no violation | setup +370.7 ps, hold -3.3 ps; most flops have no capture edge in shift (`runs/flat_timing.rst`) | 8841b4d, same run | open |
+| clock insertion delay, flat | at most 595 ps | 544.0 ps | 8841b4d, `make clock-targets` | met |
+| clock skew across the hierarchy, flat | at most 100 ps | 100.4 ps (89.9 in the second pass) | 8841b4d, same run | missed by 0.4 ps |
+| SLVT share of cells | at most 25% | pass 7.6%, frame 10.5%, top 4.7% | 3a237b1, 663af12 and 8841b4d, flow reports | met |
+| four-state reset, scan shift | no unknown control output, every chain shifts | reset: pass on the RTL and on the top's final netlist; scan shift: pass on the final netlists of all three levels | 8841b4d (top), ca49b08 (partitions), `make reset-sim`, `make reset-sim-gates LEVEL=bwt_top`, `make scan-sim LEVEL=... NETLIST=final.v` | met |
 | sign-off command, bwt_pass | SIGNOFF PASS | OPEN: 24 of 27 checks pass; routing, ir and electrical open | 3a237b1, `signoff run --record` (`runs/second_pass.rst`) | open |
-| sign-off command, bwt_frame | SIGNOFF PASS | OPEN: 23 of 27 checks pass; power and ir (misstated limit), slack and electrical open | 3a237b1, same | open |
-| sign-off command, bwt_top | SIGNOFF PASS | FAIL: 18 checks pass; crossings, constrained, ir, lvs and record fail only on pending rows that this pass cleared, gatesim passes with f05f63a; clocks (latch clock slew), routing and drc (double-width trunk), slack (hold -14.5 ps at FF), electrical and levels open | ca49b08, `signoff run --record` (`runs/second_pass.rst`) | open |
-| static IR drop, top | at most 2.5% | 2.24% (worst rail) | ca49b08, same run | met |
+| sign-off command, bwt_frame | SIGNOFF PASS | FAIL on two stale pending rows, which 663af12 removes; every other check passes but power and ir, which stop on the misstated macro limit | 663af12, `signoff run --record` (`runs/third_pass.rst`) | open |
+| sign-off command, bwt_top | SIGNOFF PASS | FAIL: 23 checks pass; routing, slack and clocks fail only on pending rows that 8841b4d cleared (0 markers, hold met, latch slew met); drc (34 M4.S.2 markers), electrical (3 slews, worst the test_mode input at 360 ps) and levels open | 8841b4d, `signoff run --record` (`runs/third_pass.rst`) | open |
+| static IR drop, top | at most 2.5% | 2.24% (worst rail) | 8841b4d, `signoff run --record` | met |
 
 The RTL is frozen at commit 36f91ef. Any later RTL change needs a reason
 from a report, a review or a failing test. One change was made since, in
@@ -80,7 +81,7 @@ sign-off and is needed to judge every level.
 | `make ci` | the CI checks: lock, design, bench, coverage and mutants of every level, the pass flow through global placement, early sign-off of every level, the floorplan check and the model (this is the test command) |
 | `make model` | the reference model against a direct sort on the project's cases, and the cycle model |
 | `make synth` / `make place` | synthesis and placement of every level, into `build/` |
-| `make views-bwt_pass`, `make gds-bwt_top` and the like | a level through the clock tree, routing, the threshold-voltage ECO, fill, GDS and its timing views |
+| `make views-bwt_pass`, `make gds-bwt_top` and the like | a level through the clock tree, routing, the ECO (repairs with incremental routing, then threshold-voltage swaps), fill, GDS and its timing views |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then `clock-targets`, `flat-timing-all`, `reset-sim` and `scan-sim-all` |
 | `make coverage` | the sign-off coverage check of every level |
 
