@@ -170,6 +170,7 @@ passed.
   iterations (1,132, 947, 947, 13, 4, 4, then 1 marker) and read setup
   +1.4 ps at SS and hold +6.0 ps at FF in the flow. It needs a rule for
   such nets in the ECO, then the pass's final database and a new top.
+  ``eco_swap.tcl`` repeats the swap section of ``eco.tcl`` until then.
 * The pass's cell rails by the SRAMs: a strap or via within the halo at the
   row ends, or rows that end on a strap (IR 0.60%).
 * A buffer on the test_mode input, which the ECO's drive repair leaves
