@@ -97,7 +97,11 @@ export LEVEL LEVEL_DIR DESIGN_TOP SYNTH_PARAMS SYNTH_BLACKBOXES FUNC_SDC SHIFT_S
 # The global placement checks stop the flow unless PLACE_CHECKS is report.
 PLACE_CHECKS   ?= fail
 
+# The rows and cell rails stop this far from a macro's side, in um.
+ROW_HALO       ?= 2
+
 export DIE_AREA CORE_AREA PLACE_CHECKS MAX_LAYER PLACE_DENSITY PDN_TCL PIN_LAYERS_H PIN_LAYERS_V
+export ROW_HALO
 export IMAGE_RESOLUTION
 
 # An input list holds the hash of every input file and the settings of a
@@ -127,7 +131,7 @@ $(LEVEL_DIR)/synth.v: $(LEVEL_DIR)/synth.inputs
 	@grep -E "Number of cells|Chip area" $(LEVEL_DIR)/synth_stat.txt | tail -2
 
 $(LEVEL_DIR)/floorplan.inputs: $(LEVEL_DIR)/synth.v FORCE
-	$(call input_list,$< flow/$(LEVEL)/floorplan.tcl $(FLOORPLAN_TCL) $(FUNC_SDC) $(PARTITION_VIEWS),$(DIE_AREA) $(CORE_AREA) $(MAX_LAYER))
+	$(call input_list,$< flow/$(LEVEL)/floorplan.tcl $(FLOORPLAN_TCL) $(FUNC_SDC) $(PARTITION_VIEWS),$(DIE_AREA) $(CORE_AREA) $(MAX_LAYER) $(ROW_HALO))
 
 $(LEVEL_DIR)/floorplan.odb: $(LEVEL_DIR)/floorplan.inputs
 	$(call run_logged,floorplan,$(RUN_OPENROAD) flow/common/floorplan.tcl)
@@ -195,11 +199,32 @@ ECO_HOLD_MARGIN ?= 5
 ECO_MOVES       ?=
 export ECO_HOLD_MARGIN ECO_MOVES
 
+# The incremental detailed route can stop with DRT-1231 (a pin without an
+# access point) on a net that the ECO did not touch. The stage then runs again
+# with that pin's net rerouted too (ECO_REROUTE_PINS, which a level can also
+# preset), up to ECO_RETRIES times. Any other failure stops it at once.
+ECO_REROUTE_PINS ?=
+ECO_RETRIES      ?= 3
+
 $(LEVEL_DIR)/eco.inputs: $(LEVEL_DIR)/route.odb FORCE
-	$(call input_list,$< flow/common/setup.tcl $(ECO_TCL) flow/common/extract.tcl flow/common/clock_procs.tcl $(FUNC_SDC) $(POST_CTS_LIBS),$(ECO_HOLD_MARGIN) $(ECO_MOVES) $(DROUTE_END_ITER))
+	$(call input_list,$< flow/common/setup.tcl $(ECO_TCL) flow/common/extract.tcl flow/common/clock_procs.tcl $(FUNC_SDC) $(POST_CTS_LIBS),$(ECO_HOLD_MARGIN) $(ECO_MOVES) $(DROUTE_END_ITER) $(ECO_REROUTE_PINS) $(ECO_RETRIES))
 
 $(LEVEL_DIR)/eco.odb: $(LEVEL_DIR)/eco.inputs
-	$(call run_logged,eco,$(POST_CTS_ENV) $(RUN_OPENROAD) $(ECO_TCL))
+	@echo "[$(LEVEL)] eco"
+	@pins='$(ECO_REROUTE_PINS)'; attempt=0; \
+	while :; do \
+	  start=$$(date +%s); \
+	  if ECO_REROUTE_PINS="$$pins" $(POST_CTS_ENV) $(RUN_OPENROAD) $(ECO_TCL) > $(LOG_DIR)/eco.log 2>&1; then \
+	    echo "eco $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/times.txt; break; \
+	  fi; \
+	  attempt=$$((attempt + 1)); \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(LOG_DIR)/eco.log | head -1); \
+	  if [ -z "$$pin" ] || [ $$attempt -gt $(ECO_RETRIES) ]; then tail -40 $(LOG_DIR)/eco.log; exit 1; fi; \
+	  mv $(LOG_DIR)/eco.log $(LOG_DIR)/eco_attempt$$attempt.log; \
+	  echo "eco attempt $$attempt $$(( $$(date +%s) - start )) s, DRT-1231 on $$pin" >> $(LOG_DIR)/times.txt; \
+	  echo "[$(LEVEL)] eco: DRT-1231 on $$pin, running again with its net rerouted"; \
+	  pins="$$pins $$pin"; \
+	done
 	@cat $(LEVEL_DIR)/reports/eco_summary.txt
 
 $(LEVEL_DIR)/final.inputs: $(LEVEL_DIR)/eco.odb FORCE

@@ -19,6 +19,9 @@ DIE_AREA         = 0 0 117.504 148.5
 CORE_AREA        = 0.216 0.54 117.288 147.96
 MAX_LAYER        = M6
 PDN_TCL          = flow/common/partition_pdn.tcl
+# The rows and their rails run to 1 um from each SRAM's side, so that those
+# beside the g_bank[2] SRAMs reach the M5 straps 1.6 um from their edge.
+ROW_HALO         = 1.0
 
 # Placement
 PIN_LAYERS_H     = M4
@@ -26,8 +29,3 @@ PIN_LAYERS_V     = M5
 PLACE_DENSITY    = 0.60
 IMAGE_RESOLUTION = 0.2
 
-# ECO
-# The repairs' incremental detailed route stopped twice at its third
-# iteration with DRT-1231 (no access point for
-# u_store.g_copy[0].held[109]$_DFF_P_/SE), so the pass takes the swaps alone.
-ECO_TCL          = flow/common/eco_swap.tcl

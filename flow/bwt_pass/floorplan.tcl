@@ -39,7 +39,12 @@ foreach {bank x orientation} $columns {
 }
 
 # Bucket starts
-# It stands on copy 0, nearest the up_* pins that write it.
-place_macro -macro_name $starts -location [list $core_left [expr {$core_bottom + $copy_height}]] -orientation MY
+# It stands on copy 0, nearest the up_* pins that write it, two rows above
+# it. Abutted, its rd_out[0] pin lay 48 nm above copy 0's M4 obstruction, and
+# the wire into that pin kept one M4 spacing marker through every router
+# iteration.
+set starts_gap 0.54
+place_macro -macro_name $starts \
+  -location [list $core_left [expr {$core_bottom + $copy_height + $starts_gap}]] -orientation MY
 
 puts [format "floorplan: %.2f um channels between macro columns" $channel]

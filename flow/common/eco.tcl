@@ -115,6 +115,34 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
+# Pins named by a level or by an earlier attempt of this stage: their nets
+# lose their wires as well. An incremental detailed route stopped with
+# DRT-1231 (a pin without an access point) on nets that the ECO had not
+# touched, and routed once such a net was routed again.
+foreach pin_name [split [string trim $::env(ECO_REROUTE_PINS)]] {
+  if {$pin_name eq ""} {
+    continue
+  }
+  set cut       [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$cut - 1}]]
+  set inst      [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$cut < 1 || $inst eq "NULL"} {
+    error "eco: no instance for the pin $pin_name"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: no net on the pin $pin_name"
+  }
+  set net [$iterm getNet]
+  dict set touched [$net getName] $net
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: [$net getName] on $pin_name routed again"
+}
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 detailed_route \

@@ -16,8 +16,29 @@ read_constraints
 source flow/$level/floorplan.tcl
 
 # Well taps
+# The rows, and with them the cell rails, stop ROW_HALO from a macro's side.
+# Cells keep 2 um from every macro edge: where the rows reach nearer, a hard
+# blockage holds the rest of the band free, and only the rails run through
+# it to the next M5 strap.
+set row_halo $::env(ROW_HALO)
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
-  -halo_width_x 2 -halo_width_y 2
+  -halo_width_x $row_halo -halo_width_y 2
+if {$row_halo < 2} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set band  [expr {int(round(2 * $units))}]
+  set row   [expr {int(round($row_halo * $units))}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach {x1 x2} [list [expr {[$box xMin] - $band}] [expr {[$box xMin] - $row}] \
+                          [expr {[$box xMax] + $row}] [expr {[$box xMax] + $band}]] {
+      odb::dbBlockage_create $block $x1 [expr {[$box yMin] - $band}] $x2 [expr {[$box yMax] + $band}]
+    }
+  }
+}
 
 # Tie cells
 # Synthesis leaves one tie cell for all constants, and each load gets its own.

@@ -29,6 +29,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend sram_masters [[$inst getMaster] getName]
   }
 }
+# The grid's halo around each SRAM is the rows' (ROW_HALO): within it the
+# rails would get no via to a strap.
+set halo $::env(ROW_HALO)
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $sram_masters] \
-  -halo {2 2 2 2}
+  -halo [list $halo $halo $halo $halo]
 add_pdn_connect -grid sram -layers {M4 M5}
