@@ -28,6 +28,11 @@ TOP_LAYER         = {"bwt_pass": "M6", "bwt_frame": "M6", "bwt_top": "M7"}
 SUPPLY_LAYER      = {"bwt_pass": "M6", "bwt_frame": "M6", "bwt_top": "M9"}
 PARTITIONS        = ("bwt_pass", "bwt_frame")
 
+# Supply vias by an SRAM's pin edge. The router's wires end on the M4 pins
+# 12 nm inside the edge, and M4.S.2 asks 40 nm from a wire's end, so no M4
+# pad of a supply via may reach nearer the edge than 52 nm on either side.
+PIN_EDGE_VIA_UM   = 0.052
+
 # Pin sides: (port pattern, edge, low, high). The range is along the edge,
 # as a fraction of the outline's width or height.
 PIN_SIDES = {
@@ -122,6 +127,49 @@ def pin_edge_faces_logic(block, inst):
                 and box.yMin() < other_box.yMax() and other_box.yMin() < box.yMax()):
             return f"faces its pins to {other.getName()} ({orient})"
     return None
+
+
+def pin_edge_x(inst):
+    # The x of the edge that holds the master's pins, as pin_edge_faces_logic
+    # reads the orientation.
+    box = inst.getBBox()
+    if inst.getOrient() in ("R0", "MX"):
+        return box.xMin(), 1
+    if inst.getOrient() in ("MY", "R180"):
+        return box.xMax(), -1
+    return None, 0
+
+
+def check_supply_vias(level, block):
+    if level not in PARTITIONS:
+        return
+    edges = []
+    for inst in macros(block):
+        x, inward = pin_edge_x(inst)
+        if inward:
+            box = inst.getBBox()
+            edges.append((inst.getName(), x, inward, box.yMin(), box.yMax()))
+    limit = PIN_EDGE_VIA_UM * block.getDbUnitsPerMicron()
+    close = {}
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if not box.isVia():
+                    continue
+                via = box.getTechVia() or box.getBlockVia()
+                if via.getBottomLayer().getName() != "M4":
+                    continue
+                for name, x, inward, y_low, y_high in edges:
+                    if box.yMax() <= y_low or box.yMin() >= y_high:
+                        continue
+                    depth = (box.xMin() - x) if inward > 0 else (x - box.xMax())
+                    if -limit < depth < limit:
+                        close[name] = close.get(name, 0) + 1
+    for name, count in sorted(close.items()):
+        fail(f"macro {name} has {count} supply vias within {PIN_EDGE_VIA_UM * 1000:.0f} nm of its "
+             f"pin edge")
 
 
 def pin_position(block, bterm):
@@ -292,6 +340,7 @@ def check_level(level, placed_path):
     block = read_block(placed_path)
     print(f"utilization placed {utilization(block):.1f}%")
     check_macros(level, block)
+    check_supply_vias(level, block)
     check_channels(level, block)
     check_pins(level, block, settings)
     check_layers(level, block, settings)
