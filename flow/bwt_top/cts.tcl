@@ -36,10 +36,16 @@ proc clock_leaves {} {
 }
 
 # Targets at the slow corner
-# Every partition pin is reached at one arrival, no earlier than 240 ps, and
+# Every partition pin is reached at one arrival, no earlier than 250 ps, and
 # the top's own flops at that arrival plus the partitions' common sink target.
-set pin_floor     240.0
-set sink_target   280.0
+# The pins are budgeted at 240 ps; on the routed top of the third pass they
+# arrived 5 to 15 ps earlier than this stage's estimate (225.0 to 234.7 ps
+# flat at SS), so the floor stands 10 ps above the budget. The top's flops
+# go to the partitions' sink mean: 250.5 to 256.3 ps after their pins on the
+# routed levels of the third pass, where the top's flops came out 11 ps under
+# this stage's target of 280 ps.
+set pin_floor     250.0
+set sink_target   265.0
 set trunk_master  BUFx16f_ASAP7_75t_L
 set delay_master  BUFx4_ASAP7_75t_L
 
@@ -554,9 +560,15 @@ report_checks -path_delay min -group_path_count 40 -digits 1 -scenes slow \
 # Repair
 repair_design
 repair_timing -setup -skip_last_gasp
-unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-repair_timing -hold -hold_margin 10 -allow_setup_violations
-set_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Hold repair
+# Nearly all of the top's hold buffers stand on scan-shift paths, which on
+# the routed top of the third pass needed 0 to 15 ps each, and the repair,
+# with every delay cell free, put one HB4 (34 ps, 0.102 um2) on each: 11.2%
+# of the top's cell area against 10%. With HB2 alone (18 ps, 0.073 um2) and
+# the ECO's margin of 5 ps, one cell serves most of them.
+unset_dont_use {HB2xp67_ASAP7_75t_R}
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+set_dont_use {HB2xp67_ASAP7_75t_R}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -30,3 +30,15 @@ place_pin_column [port_names s_axis_*] 0.2 [expr {$half_height + 75}] 0.64
 
 # Notch
 place_pin_column [port_names m_axis_*] [expr {$half_width - 0.2}] [expr {$half_height + 1}] 0.384
+
+# Inputs under case analysis
+# buffer_ports leaves the inputs that the functional constraints hold by case
+# analysis. test_mode then ran from its pin to the five partitions with no
+# cell, at 360 ps of slew, which no drive repair could mend. Each gets a
+# buffer here, whose net the drive repairs can size and split.
+foreach port {scan_en test_mode} {
+  set port_net [[[ord::get_db_block] findBTerm $port] getNet]
+  insert_buffer -net [$port_net getName] -buffer_cell BUFx4_ASAP7_75t_$::env(PRIMARY_VT) \
+    -buffer_name port_buffer_$port
+}
+
