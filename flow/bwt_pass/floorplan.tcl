@@ -19,8 +19,15 @@ set tower_width [expr {2 * $bank_width}]
 set channel     [expr {($core_right - $core_left - 2 * $copy_width - 2 * $tower_width) / 3.0}]
 
 # Block copies
+# Copy 1 stands 0.108 um in from the core's east edge. Flush with it, the M5
+# strap over its pin edge reached the SRAM's M4 supply pins only in their
+# first 52 nm, and its vias there stood 39 nm from the signal wires that end
+# on the pins, against 40 nm (M4.S.2). Moved in, the strap lies wholly over
+# the supply pins, and its vias stand 113 nm from those wires.
+set copy1_inset 0.108
 place_macro -macro_name $copy0 -location [list $core_left $core_bottom] -orientation MY
-place_macro -macro_name $copy1 -location [list [expr {$core_right - $copy_width}] $core_bottom] -orientation R0
+place_macro -macro_name $copy1 -location [list [expr {$core_right - $copy_width - $copy1_inset}] $core_bottom] \
+  -orientation R0
 
 # Order buffer towers
 set tower_west [snap [expr {$core_left + $copy_width + $channel}] 0.054]
