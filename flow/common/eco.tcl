@@ -143,6 +143,33 @@ foreach pin_name [split [string trim $::env(ECO_REROUTE_PINS)]] {
   }
   puts "eco: [$net getName] on $pin_name routed again"
 }
+# Nets of the router's remaining markers
+# The route stage's last markers lie in wiring that the ECO would otherwise
+# keep: their signal nets lose their wires as well and are routed afresh.
+set marker_report $reports/route_drc.rpt
+if {![file exists $marker_report]} {
+  error "eco: no marker report $marker_report"
+}
+set channel [open $marker_report]
+set marker_text [read $channel]
+close $channel
+foreach {all name} [regexp -all -inline {net:(\S+)} $marker_text] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "eco: no net $name of the marker report"
+  }
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  dict set touched [$net getName] $net
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: [$net getName] of a remaining marker routed again"
+}
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 detailed_route \
