@@ -205,9 +205,11 @@ export ECO_HOLD_MARGIN ECO_MOVES
 # preset), up to ECO_RETRIES times. Any other failure stops it at once.
 ECO_REROUTE_PINS ?=
 ECO_RETRIES      ?= 3
+ECO_EDIT_TCL     ?=
+export ECO_EDIT_TCL
 
 $(LEVEL_DIR)/eco.inputs: $(LEVEL_DIR)/route.odb FORCE
-	$(call input_list,$< flow/common/setup.tcl $(ECO_TCL) flow/common/extract.tcl flow/common/clock_procs.tcl $(FUNC_SDC) $(POST_CTS_LIBS),$(ECO_HOLD_MARGIN) $(ECO_MOVES) $(DROUTE_END_ITER) $(ECO_REROUTE_PINS) $(ECO_RETRIES))
+	$(call input_list,$< flow/common/setup.tcl $(ECO_TCL) $(ECO_EDIT_TCL) flow/common/extract.tcl flow/common/clock_procs.tcl $(FUNC_SDC) $(POST_CTS_LIBS),$(ECO_HOLD_MARGIN) $(ECO_MOVES) $(DROUTE_END_ITER) $(ECO_REROUTE_PINS) $(ECO_RETRIES))
 
 $(LEVEL_DIR)/eco.odb: $(LEVEL_DIR)/eco.inputs
 	@echo "[$(LEVEL)] eco"

@@ -46,3 +46,7 @@ PLACE_CHECKS     = report
 CTS_TCL          = flow/bwt_top/cts.tcl
 GRT_TCL          = flow/bwt_top/grt.tcl
 
+
+# ECO
+# The partition clock pins are matched again on the routed top.
+ECO_EDIT_TCL     = flow/bwt_top/eco_clock.tcl

@@ -55,6 +55,14 @@ foreach {pattern dx dy} $::env(ECO_MOVES) {
   }
 }
 
+# Level edits
+# A level may name a script of its own (ECO_EDIT_TCL), which runs here on
+# the extracted database; the cells that it moves, resizes or adds are
+# routed again with the rest.
+if {$::env(ECO_EDIT_TCL) ne ""} {
+  source $::env(ECO_EDIT_TCL)
+}
+
 # Port buffers
 # The scan outputs are stitched after the ports are buffered, so they meet
 # their last register directly.
