@@ -13,6 +13,16 @@ set reports $level_dir/reports
 # Plain fillers only, since decap cells placed after routing can break the
 # spacing to wires already drawn. Each gap takes fillers of its neighbours'
 # threshold voltage.
+#
+# Where the rows reach nearer an SRAM than 2 um (ROW_HALO), the hard
+# blockages that kept cells out of that band go first, so that the fill
+# closes each row's n-well up to the cap at its end; left open, the wells
+# between two bands reached no tap.
+if {$::env(ROW_HALO) < 2} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 set fillers {}
 foreach vt {L R SL} {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
