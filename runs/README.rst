@@ -31,6 +31,7 @@ F-3     bwt_frame  route      3a237b1   +0.3         0         -0.3         0   
 T-3     bwt_top    route      ca49b08   0.0          0         -14.5        0         15     16,458       3,096
 F-4     bwt_frame  route      663af12   +1.3         0         +5.5         0         0      36,286       4,890
 T-4     bwt_top    route      8841b4d   0.0          0         +4.1         0         0      16,455       3,095
+P-5     bwt_pass   route      3c51ee4   +4.7         0         +6.1         0         1      33,705       4,567
 ======  =========  =========  ========  ===========  ========  ===========  ========  =====  ===========  ===============
 
 P-1 is the first placement, timed again with scan_en and test_mode held at 0
@@ -54,6 +55,10 @@ bwt_top    13     10         178           104    \-
 
 The records are these:
 
+* ``fourth_pass.rst``: the pass rebuilt from its floorplan (ECO retry on
+  DRT-1231, rails to the straps beside the SRAMs, the SRAM moves behind the
+  routing and DRC markers), its sign-off run, and the top's new hold repair,
+  clock targets and routed pin trim,
 * ``third_pass.rst``: the ECO's repairs with incremental routing, the
   top's latch drivers and trunk rule, and the frame's and top's sign-off
   runs,

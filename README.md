@@ -19,11 +19,18 @@ through clock trees, routing and fill to GDS, and the second pass
 (`runs/second_pass.rst`) did so again with new grids, a new top clock tree
 and a threshold-voltage ECO. The third pass (`runs/third_pass.rst`) added
 port buffers, drive and hold repair with incremental routing to the ECO
-stage, which the frame and the top take and the pass does not yet, gave each
-top lockup latch its own clock driver and took the trunk's non-default rule
-to double spacing at the default width. The sign-off runs are recorded in
-`runs/signoff.csv`. The RTL is frozen (below). `signoff/pending` lists every
-open check with its figure.
+stage, gave each top lockup latch its own clock driver and took the trunk's
+non-default rule to double spacing at the default width. The fourth pass
+(`runs/fourth_pass.rst`) rebuilt the pass from its floorplan, with an ECO
+that reroutes the nets behind DRT-1231 and the route's remaining markers,
+cell rails that reach the straps beside the SRAMs and two SRAMs moved off
+the causes of the pass's routing marker and the top's DRC markers; the
+pass's sign-off now has routing alone open (one marker). The top was
+rebuilt on the new pass views with HB2 hold repair at the tree, new clock
+targets and a trim of the partition pins on the routed top; its results
+are in that record as far as they were reached. The sign-off runs are
+recorded in `runs/signoff.csv`. The RTL is frozen (below). `signoff/pending`
+lists every open check with its figure.
 
 The table gives the targets of the specification against measured results.
 Each figure names the commit and the run that produced it. Figures at the
@@ -36,20 +43,20 @@ SRAM pins rest on the abstract SRAM views and are estimates.
 | worst single period in the workload | no limit | 1,363 (205-byte gradient, as the model predicts) | 36f91ef, same run | known weakness |
 | code coverage, lines / branches | at least 90% / 90% | top 100% / 99.8%, pass and frame 100% / 100% | 3a833af, `--only coverage` (`runs/coverage.rst`) | met |
 | mutants caught, all | 85% (26 of 30) | frame 30, top 26, pass 27 (25 with the top's bench alone, which is what counts at a release) | adb46b6, `--only mutants` (`runs/mutants.rst`) | met, open for a release |
-| routed setup slack at SS, bwt_pass / bwt_frame | at least 0 | +1.2 ps / +1.3 ps (estimate at the SRAM pins) | 3a237b1 / 663af12, `signoff run --record` | met |
-| routed hold slack at FF, bwt_pass / bwt_frame | at least 0 | +4.6 ps / +5.5 ps (estimate) | 3a237b1 / 663af12, same runs | met |
-| clock skew within a partition, sign-off | 50 ps (specification 11.2) | pass 42.6 ps, frame 48.7 ps | 3a237b1 / 663af12, same runs | met |
-| static IR drop, partitions | at most 0.5% | pass 0.52% VDD, 0.60% VSS (cell rails ending 2.5 um past their last strap via by the SRAMs); frame not computed (limit names a macro it lacks) | 3a237b1, same runs | open |
-| routing markers after the router | none | pass 1, frame 0, top 0 | d192639 (pass), 663af12 (frame), 8841b4d (top), flow `route` and `eco` stages | open for the pass |
+| routed setup slack at SS, bwt_pass / bwt_frame | at least 0 | +4.7 ps / +1.3 ps (estimate at the SRAM pins) | 3c51ee4 / 663af12, `signoff run --record` | met |
+| routed hold slack at FF, bwt_pass / bwt_frame | at least 0 | +6.1 ps / +5.5 ps (estimate) | 3c51ee4 / 663af12, same runs | met |
+| clock skew within a partition, sign-off | 50 ps (specification 11.2) | pass 54.0 ps, frame 48.7 ps | 3c51ee4 / 663af12, same runs | missed by 4.0 ps for the pass (the locked limit of 80 ps passes) |
+| static IR drop, partitions | at most 0.5% | pass 0.49% (estimate: SRAM power from the stated macro figures); frame not computed (limit names a macro it lacks) | 3c51ee4, same run | met for the pass, open for the frame |
+| routing markers after the router | none | pass 1 (end-of-line keep-out at a g_bank[3] SRAM pin edge), frame 0, top 0 | 3c51ee4 (pass), 663af12 (frame), 8841b4d (top), flow `route` and `eco` stages | open for the pass |
 | partition clock pins, flat routed | 240 ps, matched within 10 ps | 225.0 to 234.7 ps (spread 9.7 ps) | 8841b4d, `make clock-targets` | open |
 | hold buffers | under 10% of cell area | pass 5.3%, frame 4.8%, top 11.2% | 8841b4d, same run | open for the top |
 | flat timing, func, SS / FF | no violation | setup 0.0 ps (latch borrowing), hold -6.7 ps at FF (s_axis_tdata[4] into the ingest register) | 8841b4d, `make flat-timing-all` | open |
 | flat timing, shift, SS / FF | no violation | setup +370.7 ps, hold -3.3 ps; most flops have no capture edge in shift (`runs/flat_timing.rst`) | 8841b4d, same run | open |
 | clock insertion delay, flat | at most 595 ps | 544.0 ps | 8841b4d, `make clock-targets` | met |
 | clock skew across the hierarchy, flat | at most 100 ps | 100.4 ps (89.9 in the second pass) | 8841b4d, same run | missed by 0.4 ps |
-| SLVT share of cells | at most 25% | pass 7.6%, frame 10.5%, top 4.7% | 3a237b1, 663af12 and 8841b4d, flow reports | met |
+| SLVT share of cells | at most 25% | pass 7.9%, frame 10.5%, top 4.7% | 3c51ee4, 663af12 and 8841b4d, flow reports | met |
 | four-state reset, scan shift | no unknown control output, every chain shifts | reset: pass on the RTL and on the top's final netlist; scan shift: pass on the final netlists of all three levels | 8841b4d (top), ca49b08 (partitions), `make reset-sim`, `make reset-sim-gates LEVEL=bwt_top`, `make scan-sim LEVEL=... NETLIST=final.v` | met |
-| sign-off command, bwt_pass | SIGNOFF PASS | OPEN: 24 of 27 checks pass; routing, ir and electrical open | 3a237b1, `signoff run --record` (`runs/second_pass.rst`) | open |
+| sign-off command, bwt_pass | SIGNOFF PASS | OPEN: 26 checks pass; routing open (one marker) | 3c51ee4, `signoff run --record` (`runs/fourth_pass.rst`) | open |
 | sign-off command, bwt_frame | SIGNOFF PASS | FAIL on two stale pending rows, which 663af12 removes; every other check passes but power and ir, which stop on the misstated macro limit | 663af12, `signoff run --record` (`runs/third_pass.rst`) | open |
 | sign-off command, bwt_top | SIGNOFF PASS | FAIL: 23 checks pass; routing, slack and clocks fail only on pending rows that 8841b4d cleared (0 markers, hold met, latch slew met); drc (34 M4.S.2 markers), electrical (3 slews, worst the test_mode input at 360 ps) and levels open | 8841b4d, `signoff run --record` (`runs/third_pass.rst`) | open |
 | static IR drop, top | at most 2.5% | 2.24% (worst rail) | 8841b4d, `signoff run --record` | met |
