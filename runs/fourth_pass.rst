@@ -254,15 +254,24 @@ had repaired to its 5 ps margin on the placement estimate. The repair added
 827 hold buffers (HB1 to HB4 free in the ECO), and the stage routed 3,997
 nets again.
 
-The ECO's route, the top's final database, its flat clock and timing
-figures and its sign-off run follow in section 7 as they are reached; until
-then the top's figures in the README are those of the third pass
-(8841b4d).
+The ECO's detailed route then stopped at its third iteration with
+DRT-1231 on ``u_ingest_buffer.g_ring[3].entry[38]$_DFF_P_/SI``, and its
+first retry, with that pin's net rerouted, stopped at the same point on
+``u_ingest_buffer.g_ring[5].entry[112]$_DFF_P_/D``; each attempt takes
+about 35 minutes to reach that point. The second retry was still running
+when this record was written, so the top has no final database, flat
+figures or sign-off run in the fourth pass. The top's figures in the README
+and ``signoff/pending`` remain those of the third pass (8841b4d), and its
+rows for drc and electrical name the fixes that the next run has to show.
 
-7 Top results
-=============
+7 Project scripts
+=================
 
-Not yet reached when this record was first written.
+The floorplan check (``scripts/check_floorplan.py``) passes the new pass and
+fails the third pass's placed pass on 109 supply vias at copy 1's pin edge
+(section 2.4). The flat clock targets, flat timing, scan shift and reset
+simulations were not run in the fourth pass: they need the top's final
+database. Their figures in the README are those of 8841b4d.
 
 8 Next work
 ===========
@@ -277,6 +286,10 @@ Not yet reached when this record was first written.
   and the chains could be stitched within one clock branch, since the worst
   shift paths join flops whose clocks lie 83 ps apart.
 * The pass's clock skew of 54.0 ps against the specification's 50 ps.
-* A DRT-1231 came in every ECO of this pass (the pass, the top's trial);
-  each retry costs the stage's first 20 to 40 minutes again.
+* The top's final database: its ECO stopped twice with DRT-1231 on scan
+  and data pins of the ingest buffer, and every ECO of this pass met one
+  (the pass once, the top's trial once, the top twice). Each retry costs
+  the stage's first 20 to 40 minutes again; the nets on the pins of cells
+  beside new hold buffers could lose their wires up front. Then the top's
+  sign-off, flat clock targets, flat timing and simulations.
 * The frame's power and IR checks wait on the misstated macro limit.

@@ -28,7 +28,7 @@ the causes of the pass's routing marker and the top's DRC markers; the
 pass's sign-off now has routing alone open (one marker). The top was
 rebuilt on the new pass views with HB2 hold repair at the tree, new clock
 targets and a trim of the partition pins on the routed top; its results
-are in that record as far as they were reached. The sign-off runs are
+are in that record as far as they were reached: its ECO met DRT-1231 twice and had not finished, so the top's figures below are still those of the third pass. The sign-off runs are
 recorded in `runs/signoff.csv`. The RTL is frozen (below). `signoff/pending`
 lists every open check with its figure.
 
