@@ -197,7 +197,13 @@ $(LEVEL_DIR)/route.odb: $(LEVEL_DIR)/route.inputs
 ECO_TCL         ?= flow/common/eco.tcl
 ECO_HOLD_MARGIN ?= 5
 ECO_MOVES       ?=
-export ECO_HOLD_MARGIN ECO_MOVES
+# The delay cells that the hold repair may use; it puts the one with the
+# most delay for its area on every failing endpoint.
+ECO_HOLD_CELLS  ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# 1: the nets on the facing pins of cells beside new or changed cells are
+# routed again as well (see flow/common/eco.tcl).
+ECO_NEIGHBOUR_NETS ?= 0
+export ECO_HOLD_MARGIN ECO_MOVES ECO_HOLD_CELLS ECO_NEIGHBOUR_NETS
 
 # The incremental detailed route can stop with DRT-1231 (a pin without an
 # access point) on a net that the ECO did not touch. The stage then runs again
@@ -209,7 +215,7 @@ ECO_EDIT_TCL     ?=
 export ECO_EDIT_TCL
 
 $(LEVEL_DIR)/eco.inputs: $(LEVEL_DIR)/route.odb FORCE
-	$(call input_list,$< flow/common/setup.tcl $(ECO_TCL) $(ECO_EDIT_TCL) flow/common/extract.tcl flow/common/clock_procs.tcl $(FUNC_SDC) $(POST_CTS_LIBS),$(ECO_HOLD_MARGIN) $(ECO_MOVES) $(DROUTE_END_ITER) $(ECO_REROUTE_PINS) $(ECO_RETRIES))
+	$(call input_list,$< flow/common/setup.tcl $(ECO_TCL) $(ECO_EDIT_TCL) flow/common/extract.tcl flow/common/clock_procs.tcl $(FUNC_SDC) $(POST_CTS_LIBS),$(ECO_HOLD_MARGIN) $(ECO_MOVES) $(DROUTE_END_ITER) $(ECO_REROUTE_PINS) $(ECO_RETRIES) $(ECO_HOLD_CELLS) $(ECO_NEIGHBOUR_NETS))
 
 $(LEVEL_DIR)/eco.odb: $(LEVEL_DIR)/eco.inputs
 	@echo "[$(LEVEL)] eco"

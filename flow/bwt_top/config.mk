@@ -48,5 +48,13 @@ GRT_TCL          = flow/bwt_top/grt.tcl
 
 
 # ECO
-# The partition clock pins are matched again on the routed top.
+# The partition clock pins and the trees behind the top's clock gates are
+# matched again on the routed top.
 ECO_EDIT_TCL     = flow/bwt_top/eco_clock.tcl
+# The top's hold misses are scan-shift paths of a few ps, which one HB2
+# (18 ps, 0.073 um2) mends; with every delay cell free the repair puts an
+# HB4 (34 ps, 0.102 um2) on each.
+ECO_HOLD_CELLS   = HB2xp67_ASAP7_75t_R
+# In the fourth pass the ECO's incremental route stopped twice with DRT-1231
+# on pins of ingest-buffer flops that it had not touched.
+ECO_NEIGHBOUR_NETS = 1

@@ -66,3 +66,175 @@ foreach item $trim_pins arrival [trim_pin_arrivals] {
   puts [format "eco_clock: trimmed %-16s %-20s %6.1f ps" [lindex $item 0] \
     [[[lindex $item 1] getMaster] getName] $arrival]
 }
+
+# Clock gates
+# The tree builder does not balance the trees behind clock gates against one
+# another. On the routed top of the fourth pass the 23 gates of the ingest
+# buffer's branch reached their flops between 314 and 340 ps at FF, and 654
+# of the 833 endpoints under 5 ps of hold slack were scan-shift paths
+# between flops of that branch. Each gate, and then the first buffer of its
+# tree, takes the size whose routed arrival at its flops lies nearest the
+# mean of its branch's gated flops at SS and at FF alike. The branch means
+# stay where they are.
+proc gate_of_sink {iterm} {
+  set guard 0
+  while {[incr guard] < 40} {
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      return NULL
+    }
+  }
+  return NULL
+}
+
+proc gate_branch {gate} {
+  set iterm [$gate findITerm CLK]
+  set guard 0
+  while {[incr guard] < 40} {
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    if {[string match clock_branch_gates_* [$driver getName]]} {
+      return [$driver getName]
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Mean arrival of each gate's flops at SS and FF, in ps
+proc gate_means {} {
+  global gate_sinks
+  sta::worst_slack_cmd max
+  set means [dict create]
+  dict for {gate pins} $gate_sinks {
+    set slow 0.0
+    set fast 0.0
+    foreach pin $pins {
+      set found [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+      set slow [expr {$slow + [lindex [dict get $found core_clk slow] 0] * 1e12}]
+      set fast [expr {$fast + [lindex [dict get $found core_clk fast] 0] * 1e12}]
+    }
+    dict set means $gate [list [expr {$slow / [llength $pins]}] [expr {$fast / [llength $pins]}]]
+  }
+  return $means
+}
+
+set gate_sinks [dict create]
+dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set gate [gate_of_sink $iterm]
+  if {$gate ne "NULL"} {
+    dict lappend gate_sinks [$gate getName] [get_full_name $pin]
+  }
+}
+set gate_targets [dict create]
+set branch_sums  [dict create]
+set before [gate_means]
+dict for {gate pins} $gate_sinks {
+  set branch [gate_branch [$block findInst $gate]]
+  if {$branch eq ""} {
+    error "eco_clock: the gate $gate hangs on no gate branch"
+  }
+  lassign [dict get $before $gate] slow fast
+  set count [llength $pins]
+  if {[dict exists $branch_sums $branch]} {
+    lassign [dict get $branch_sums $branch] sum_slow sum_fast sum_count
+  } else {
+    lassign {0.0 0.0 0} sum_slow sum_fast sum_count
+  }
+  dict set branch_sums $branch [list [expr {$sum_slow + $slow * $count}] \
+    [expr {$sum_fast + $fast * $count}] [expr {$sum_count + $count}]]
+  dict set gate_branches $gate $branch
+}
+dict for {gate branch} $gate_branches {
+  lassign [dict get $branch_sums $branch] sum_slow sum_fast sum_count
+  dict set gate_targets $gate [list [expr {$sum_slow / $sum_count}] [expr {$sum_fast / $sum_count}]]
+}
+
+# Each candidate master goes on every item at once, and each item keeps the
+# one whose arrivals lie nearest its targets.
+proc trim_gate_items {items masters} {
+  global gate_targets
+  set db      [ord::get_db]
+  set results [dict create]
+  foreach master $masters {
+    foreach item $items {
+      [lindex $item 1] swapMaster [$db findMaster $master]
+    }
+    set means [gate_means]
+    foreach item $items {
+      set gate [lindex $item 0]
+      lassign [dict get $means $gate] slow fast
+      lassign [dict get $gate_targets $gate] target_slow target_fast
+      dict lappend results $gate [list [expr {abs($slow - $target_slow) + abs($fast - $target_fast)}] \
+        $master $slow $fast]
+    }
+  }
+  foreach item $items {
+    lassign [lindex [lsort -real -index 0 [dict get $results [lindex $item 0]]] 0] cost master slow fast
+    [lindex $item 1] swapMaster [$db findMaster $master]
+  }
+}
+
+set gate_items {}
+set root_items {}
+dict for {gate pins} $gate_sinks {
+  set inst [$block findInst $gate]
+  lappend gate_items [list $gate $inst]
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    lappend root_items [list $gate [lindex $loads 0]]
+  }
+}
+# A second round sizes each gate again for its tree's new first buffer, and
+# that buffer again for the gate.
+for {set round 1} {$round <= 2} {incr round} {
+  trim_gate_items $gate_items {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+    ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+  trim_gate_items $root_items $trim_masters
+}
+set after [gate_means]
+dict for {gate pins} $gate_sinks {
+  lassign [dict get $before $gate] slow_before fast_before
+  lassign [dict get $after $gate] slow fast
+  lassign [dict get $gate_targets $gate] target_slow target_fast
+  set root ""
+  foreach item $root_items {
+    if {[lindex $item 0] eq $gate} {
+      set root [[[lindex $item 1] getMaster] getName]
+    }
+  }
+  puts [format "eco_clock: gate %-45s %-18s %-20s %4d flops, SS %6.1f -> %6.1f (%6.1f), FF %6.1f -> %6.1f (%6.1f) ps" \
+    $gate [[[$block findInst $gate] getMaster] getName] $root [llength $pins] \
+    $slow_before $slow $target_slow $fast_before $fast $target_fast]
+}

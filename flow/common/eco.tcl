@@ -95,9 +95,15 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # Hold repair
 # The margin covers the hold that a partition loses in flat timing.
-unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# The repair takes the one free delay cell with the most delay for its
+# area, so a level lists the cells that it may use (ECO_HOLD_CELLS).
+set hold_cells [split [string trim $::env(ECO_HOLD_CELLS)]]
+if {[llength $hold_cells] == 0} {
+  error "eco: no hold cells given"
+}
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-set_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set_dont_use $hold_cells
 
 detailed_placement
 check_placement -verbose
@@ -116,6 +122,75 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+# Neighbours
+# A new or moved cell that abuts an unchanged one can take the access points
+# of that cell's pins on the facing side, and the incremental detailed route
+# then stops with DRT-1231 on a net that it was not asked to route. With
+# ECO_NEIGHBOUR_NETS = 1, the nets on such pins (within 0.3 um of the facing
+# edge, in the same row, 0.11 um apart at most) are routed again too.
+if {$::env(ECO_NEIGHBOUR_NETS)} {
+  set bin_size [expr {2 * $units}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set bin [expr {[$box xMin] / $bin_size}]} {$bin <= [$box xMax] / $bin_size} {incr bin} {
+      dict lappend bins "[$box yMin] $bin" $inst
+    }
+  }
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getType] eq "CORE" && !([dict exists $placed_before $name] &&
+        [dict get $placed_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]])} {
+      lappend changed $inst
+    }
+  }
+  set gap   [expr {int(0.11 * $units)}]
+  set reach [expr {int(0.3 * $units)}]
+  set neighbour_nets 0
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set seen {}
+    for {set bin [expr {[$box xMin] / $bin_size - 1}]} {$bin <= [$box xMax] / $bin_size + 1} {incr bin} {
+      if {![dict exists $bins "[$box yMin] $bin"]} {
+        continue
+      }
+      foreach other [dict get $bins "[$box yMin] $bin"] {
+        if {$other eq $inst || $other in $seen} {
+          continue
+        }
+        lappend seen $other
+        set other_box [$other getBBox]
+        if {[$other_box xMax] <= [$box xMin] && [$box xMin] - [$other_box xMax] <= $gap} {
+          # The neighbour stands to the left: its pins near its right edge
+          set edge [$other_box xMax]
+          set side right
+        } elseif {[$other_box xMin] >= [$box xMax] && [$other_box xMin] - [$box xMax] <= $gap} {
+          set edge [$other_box xMin]
+          set side left
+        } else {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} {
+            continue
+          }
+          set pin_box [$iterm getBBox]
+          if {($side eq "right" && $edge - [$pin_box xMax] <= $reach) ||
+              ($side eq "left" && [$pin_box xMin] - $edge <= $reach)} {
+            dict set touched [$net getName] $net
+            incr neighbour_nets
+          }
+        }
+      }
+    }
+  }
+  puts "eco: $neighbour_nets nets on pins beside [llength $changed] new or changed cells routed again"
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]
