@@ -203,7 +203,9 @@ ECO_HOLD_CELLS  ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R H
 # 1: the nets on the facing pins of cells beside new or changed cells are
 # routed again as well (see flow/common/eco.tcl).
 ECO_NEIGHBOUR_NETS ?= 0
-export ECO_HOLD_MARGIN ECO_MOVES ECO_HOLD_CELLS ECO_NEIGHBOUR_NETS
+# Register clock pins over this slew (ps) get a driver of their own; 0: none.
+ECO_CLOCK_SINK_SLEW ?= 0
+export ECO_HOLD_MARGIN ECO_MOVES ECO_HOLD_CELLS ECO_NEIGHBOUR_NETS ECO_CLOCK_SINK_SLEW
 
 # The incremental detailed route can stop with DRT-1231 (a pin without an
 # access point) on a net that the ECO did not touch. The stage then runs again
@@ -214,28 +216,50 @@ ECO_RETRIES      ?= 3
 ECO_EDIT_TCL     ?=
 export ECO_EDIT_TCL
 
-$(LEVEL_DIR)/eco.inputs: $(LEVEL_DIR)/route.odb FORCE
-	$(call input_list,$< flow/common/setup.tcl $(ECO_TCL) $(ECO_EDIT_TCL) flow/common/extract.tcl flow/common/clock_procs.tcl $(FUNC_SDC) $(POST_CTS_LIBS),$(ECO_HOLD_MARGIN) $(ECO_MOVES) $(DROUTE_END_ITER) $(ECO_REROUTE_PINS) $(ECO_RETRIES) $(ECO_HOLD_CELLS) $(ECO_NEIGHBOUR_NETS))
+ECO_INPUT_FILES = flow/common/setup.tcl $(ECO_TCL) $(ECO_EDIT_TCL) flow/common/extract.tcl flow/common/clock_procs.tcl $(FUNC_SDC) $(POST_CTS_LIBS)
+ECO_SETTINGS    = $(ECO_HOLD_MARGIN) $(ECO_MOVES) $(DROUTE_END_ITER) $(ECO_REROUTE_PINS) $(ECO_RETRIES) $(ECO_HOLD_CELLS) $(ECO_NEIGHBOUR_NETS) $(ECO_CLOCK_SINK_SLEW)
 
-$(LEVEL_DIR)/eco.odb: $(LEVEL_DIR)/eco.inputs
-	@echo "[$(LEVEL)] eco"
+# Arguments: round, stage name
+define eco_run
+	@echo "[$(LEVEL)] $(2)"
 	@pins='$(ECO_REROUTE_PINS)'; attempt=0; \
 	while :; do \
 	  start=$$(date +%s); \
-	  if ECO_REROUTE_PINS="$$pins" $(POST_CTS_ENV) $(RUN_OPENROAD) $(ECO_TCL) > $(LOG_DIR)/eco.log 2>&1; then \
-	    echo "eco $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/times.txt; break; \
+	  if ECO_ROUND=$(1) ECO_HOLD_MARGIN=$(if $(filter 2,$(1)),$(ECO_FIX_HOLD_MARGIN),$(ECO_HOLD_MARGIN)) \
+	     ECO_REROUTE_PINS="$$pins" $(POST_CTS_ENV) $(RUN_OPENROAD) $(ECO_TCL) > $(LOG_DIR)/$(2).log 2>&1; then \
+	    echo "$(2) $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/times.txt; break; \
 	  fi; \
 	  attempt=$$((attempt + 1)); \
-	  pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(LOG_DIR)/eco.log | head -1); \
-	  if [ -z "$$pin" ] || [ $$attempt -gt $(ECO_RETRIES) ]; then tail -40 $(LOG_DIR)/eco.log; exit 1; fi; \
-	  mv $(LOG_DIR)/eco.log $(LOG_DIR)/eco_attempt$$attempt.log; \
-	  echo "eco attempt $$attempt $$(( $$(date +%s) - start )) s, DRT-1231 on $$pin" >> $(LOG_DIR)/times.txt; \
-	  echo "[$(LEVEL)] eco: DRT-1231 on $$pin, running again with its net rerouted"; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(LOG_DIR)/$(2).log | head -1); \
+	  if [ -z "$$pin" ] || [ $$attempt -gt $(ECO_RETRIES) ]; then tail -40 $(LOG_DIR)/$(2).log; exit 1; fi; \
+	  mv $(LOG_DIR)/$(2).log $(LOG_DIR)/$(2)_attempt$$attempt.log; \
+	  echo "$(2) attempt $$attempt $$(( $$(date +%s) - start )) s, DRT-1231 on $$pin" >> $(LOG_DIR)/times.txt; \
+	  echo "[$(LEVEL)] $(2): DRT-1231 on $$pin, running again with its net rerouted"; \
 	  pins="$$pins $$pin"; \
 	done
-	@cat $(LEVEL_DIR)/reports/eco_summary.txt
+	@cat $(LEVEL_DIR)/reports/$(2)_summary.txt
+endef
 
-$(LEVEL_DIR)/final.inputs: $(LEVEL_DIR)/eco.odb FORCE
+$(LEVEL_DIR)/eco.inputs: $(LEVEL_DIR)/route.odb FORCE
+	$(call input_list,$< $(ECO_INPUT_FILES),$(ECO_SETTINGS))
+
+$(LEVEL_DIR)/eco.odb: $(LEVEL_DIR)/eco.inputs
+	$(call eco_run,1,eco)
+
+# A second ECO round on the first one's routed result, for the misses that
+# its routing left (ECO_FIX = 1), with a hold margin of its own in ps.
+ECO_FIX            ?= 0
+ECO_FIX_HOLD_MARGIN ?= 2
+FINAL_INPUT        := $(if $(filter 1,$(ECO_FIX)),eco_fix,eco)
+export FINAL_INPUT
+
+$(LEVEL_DIR)/eco_fix.inputs: $(LEVEL_DIR)/eco.odb FORCE
+	$(call input_list,$< $(ECO_INPUT_FILES),$(ECO_SETTINGS) $(ECO_FIX_HOLD_MARGIN))
+
+$(LEVEL_DIR)/eco_fix.odb: $(LEVEL_DIR)/eco_fix.inputs
+	$(call eco_run,2,eco_fix)
+
+$(LEVEL_DIR)/final.inputs: $(LEVEL_DIR)/$(FINAL_INPUT).odb FORCE
 	$(call input_list,$< flow/common/setup.tcl flow/common/finish.tcl flow/common/clock_procs.tcl $(FUNC_SDC) $(POST_CTS_LIBS),)
 
 $(LEVEL_DIR)/final.odb: $(LEVEL_DIR)/final.inputs
@@ -291,7 +315,7 @@ check_floorplan: $(LEVEL_DIR)/$(CHECK_STAGE).odb
 script:
 	$(RUN_OPENROAD) $(SCRIPT)
 
-.PHONY: synth floorplan global_place place abstract image cts grt route eco final gds views
+.PHONY: synth floorplan global_place place abstract image cts grt route eco eco_fix final gds views
 image: $(LEVEL_DIR)/$(IMAGE_STAGE).png
 synth: $(LEVEL_DIR)/synth.v
 floorplan: $(LEVEL_DIR)/floorplan.odb
@@ -302,6 +326,7 @@ cts: $(LEVEL_DIR)/cts.odb
 grt: $(LEVEL_DIR)/grt.odb
 route: $(LEVEL_DIR)/route.odb
 eco: $(LEVEL_DIR)/eco.odb
+eco_fix: $(LEVEL_DIR)/eco_fix.odb
 final: $(LEVEL_DIR)/final.odb
 gds: $(LEVEL_DIR)/final.gds
 views: $(LEVEL_DIR)/$(LEVEL).lef

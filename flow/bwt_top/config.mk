@@ -58,3 +58,10 @@ ECO_HOLD_CELLS   = HB2xp67_ASAP7_75t_R
 # In the fourth pass the ECO's incremental route stopped twice with DRT-1231
 # on pins of ingest-buffer flops that it had not touched.
 ECO_NEIGHBOUR_NETS = 1
+# One flop hung on an upper tree net had 64 ps of clock slew on the routed
+# top, every other register under 40 ps.
+ECO_CLOCK_SINK_SLEW = 50
+# A second round mends what the first round's routing left: on the fourth
+# pass's top, two inverters into u_pass0 over the slew limit and two
+# ingest-buffer shift paths at -2.9 and -0.7 ps of hold at FF.
+ECO_FIX          = 1

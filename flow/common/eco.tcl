@@ -4,7 +4,14 @@
 source flow/common/setup.tcl
 source flow/common/clock_procs.tcl
 
-read_db $level_dir/route.odb
+# Round 1 (the eco stage) works on the routed database. Round 2 (the eco_fix
+# stage, where a level asks for it with ECO_FIX = 1) works on round 1's
+# result and mends what its routing left: the same repairs on the new
+# parasitics, without the level's edits or moves.
+set eco_round $::env(ECO_ROUND)
+set in_stage  [expr {$eco_round == 1 ? "route" : "eco"}]
+set out_stage [expr {$eco_round == 1 ? "eco" : "eco_fix"}]
+read_db $level_dir/$in_stage.odb
 set ::clock_tree_built 1
 read_constraints
 set block   [ord::get_db_block]
@@ -24,11 +31,12 @@ proc extract {stage} {
     read_spef -corner $corner $level_dir/$stage.spef
   }
 }
-extract route
+extract $in_stage
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
-  -scenes slow > $reports/eco_before_setup.txt
-report_checks -path_delay min -group_path_count 20 -digits 1 -scenes fast > $reports/eco_before_hold.txt
-report_stage_summary eco_before
+  -scenes slow > $reports/${out_stage}_before_setup.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 -scenes fast > $reports/${out_stage}_before_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${out_stage}_before_drv.txt
+report_stage_summary ${out_stage}_before
 
 # Physical repairs
 # The nets of every new, moved or resized cell lose their wires and are
@@ -45,7 +53,11 @@ set units [$block getDbUnitsPerMicron]
 # Cell moves
 # A level lists cells by name pattern with an offset in um, each moved and
 # then legalized with the rest.
-foreach {pattern dx dy} $::env(ECO_MOVES) {
+set moves {}
+if {$eco_round == 1} {
+  set moves $::env(ECO_MOVES)
+}
+foreach {pattern dx dy} $moves {
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]]} {
       lassign [$inst getLocation] x y
@@ -59,8 +71,35 @@ foreach {pattern dx dy} $::env(ECO_MOVES) {
 # A level may name a script of its own (ECO_EDIT_TCL), which runs here on
 # the extracted database; the cells that it moves, resizes or adds are
 # routed again with the rest.
-if {$::env(ECO_EDIT_TCL) ne ""} {
+if {$eco_round == 1 && $::env(ECO_EDIT_TCL) ne ""} {
   source $::env(ECO_EDIT_TCL)
+}
+
+# Clock sinks with slow edges
+# The tree builder can hang a register on an upper net of its tree, far
+# from that net's driver: on the routed top of the fifth pass one flop so
+# reached had 64 ps of clock slew, against sign-off's 60 ps at TT, where
+# every other register was under 40 ps. Each register clock pin whose slew
+# exceeds ECO_CLOCK_SINK_SLEW (ps, 0 for none) gets a BUFx4 of its own
+# beside it; the hold repair below sees the added delay.
+if {$::env(ECO_CLOCK_SINK_SLEW) > 0} {
+  set slow_sinks {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] ||
+        [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SINK_SLEW)} {
+      lappend slow_sinks [list $iterm [get_property $pin slew_max]]
+    }
+  }
+  foreach item $slow_sinks {
+    lassign $item iterm slew
+    puts [format "eco: %s clock slew %.1f ps, given a driver of its own" [iterm_name $iterm] $slew]
+    insert_ahead $iterm 1 BUFx4_ASAP7_75t_L "clock_sink_[[$iterm getInst] getId]"
+  }
+  puts "eco: [llength $slow_sinks] clock sinks over $::env(ECO_CLOCK_SINK_SLEW) ps of slew"
 }
 
 # Port buffers
@@ -229,7 +268,7 @@ foreach pin_name [split [string trim $::env(ECO_REROUTE_PINS)]] {
 # Nets of the router's remaining markers
 # The route stage's last markers lie in wiring that the ECO would otherwise
 # keep: their signal nets lose their wires as well and are routed afresh.
-set marker_report $reports/route_drc.rpt
+set marker_report $reports/[expr {$eco_round == 1 ? "route" : "eco_route"}]_drc.rpt
 if {![file exists $marker_report]} {
   error "eco: no marker report $marker_report"
 }
@@ -256,12 +295,12 @@ foreach {all name} [regexp -all -inline {net:(\S+)} $marker_text] {
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 detailed_route \
-  -output_drc $reports/eco_route_drc.rpt \
+  -output_drc $reports/${out_stage}_route_drc.rpt \
   -droute_end_iter $::env(DROUTE_END_ITER) \
   -verbose 1
-write_db $level_dir/eco_route.odb
-extract eco_route
-report_stage_summary eco_route
+write_db $level_dir/${out_stage}_route.odb
+extract ${out_stage}_route
+report_stage_summary ${out_stage}_route
 
 # Threshold-voltage swaps
 # The three flavours of a cell share its outline and pins, so a swap leaves
@@ -341,10 +380,11 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 
 # Reports
-report_tree "eco"
+report_tree $out_stage
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
-  -scenes slow > $reports/eco_setup.txt
-report_checks -path_delay min -group_path_count 20 -digits 1 -scenes fast > $reports/eco_hold.txt
-report_stage_summary eco
+  -scenes slow > $reports/${out_stage}_setup.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 -scenes fast > $reports/${out_stage}_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${out_stage}_drv.txt
+report_stage_summary $out_stage
 
-write_db $level_dir/eco.odb
+write_db $level_dir/$out_stage.odb

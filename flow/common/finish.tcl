@@ -4,7 +4,7 @@
 source flow/common/setup.tcl
 source flow/common/clock_procs.tcl
 
-read_db $level_dir/eco.odb
+read_db $level_dir/$::env(FINAL_INPUT).odb
 set ::clock_tree_built 1
 read_constraints
 set reports $level_dir/reports
@@ -39,8 +39,12 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $level_dir/final.v
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $level_dir/final.spef
 
-# The extraction is not annotated on its own, so the reports read it back.
-read_spef $level_dir/final.spef
+# The extraction is not annotated on its own, so the reports read it back,
+# into each corner on its own: read once, it left the fast corner on the
+# slow corner's wires.
+foreach corner $stage_corners {
+  read_spef -corner $corner $level_dir/final.spef
+}
 report_tree "final"
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
   -scenes slow > $reports/final_setup.txt
