@@ -9,6 +9,45 @@ set ::clock_tree_built 1
 read_constraints
 set reports $level_dir/reports
 
+# Drive swaps
+# The ECO's drive repair left two inverters on the top over the 320 ps
+# slew limit at SS (sign-off electrical), unchanged by its second round. A
+# driver still over its limit on the ECO's own extraction moves to the next
+# faster threshold-voltage flavour, which keeps its outline and pins, so
+# that no wire changes; twice at most.
+foreach corner $stage_corners {
+  read_spef -corner $corner $level_dir/$::env(FINAL_INPUT)_route.spef
+}
+set faster [dict create R L L SL]
+for {set round 1} {$round <= 2} {incr round} {
+  with_output_to_variable report {
+    report_check_types -max_slew -violators
+  }
+  set swapped 0
+  foreach {all pin_name} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+    set cut  [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$cut - 1}]]
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "finish: no instance for the slew violator $pin_name"
+    }
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> stem flavour] ||
+        ![dict exists $faster $flavour]} {
+      puts "finish: $pin_name is over its slew limit and has no faster flavour"
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $stem[dict get $faster $flavour]]
+    puts "finish: $pin_name over its slew limit, [$inst getName] now $stem[dict get $faster $flavour]"
+    incr swapped
+  }
+  if {$swapped == 0} {
+    break
+  }
+}
+
 # Fill
 # Plain fillers only, since decap cells placed after routing can break the
 # spacing to wires already drawn. Each gap takes fillers of its neighbours'
