@@ -32,6 +32,7 @@ T-3     bwt_top    route      ca49b08   0.0          0         -14.5        0   
 F-4     bwt_frame  route      663af12   +1.3         0         +5.5         0         0      36,286       4,890
 T-4     bwt_top    route      8841b4d   0.0          0         +4.1         0         0      16,455       3,095
 P-5     bwt_pass   route      3c51ee4   +4.7         0         +6.1         0         1      33,705       4,567
+T-5     bwt_top    route      7506375   0.0          0         +2.8         0         0      16,562       2,981
 ======  =========  =========  ========  ===========  ========  ===========  ========  =====  ===========  ===============
 
 P-1 is the first placement, timed again with scan_en and test_mode held at 0
@@ -55,6 +56,10 @@ bwt_top    13     10         178           104    \-
 
 The records are these:
 
+* ``fifth_pass.rst``: the top's ECO finished (clock gates sized on the
+  routed arrivals, HB2 repair, neighbour nets, a second ECO round and
+  drive swaps at the finish), its two sign-off runs and the flat clock,
+  timing, scan and reset figures, and the frame's sign-off run again,
 * ``fourth_pass.rst``: the pass rebuilt from its floorplan (ECO retry on
   DRT-1231, rails to the straps beside the SRAMs, the SRAM moves behind the
   routing and DRC markers), its sign-off run, and the top's new hold repair,

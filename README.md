@@ -27,8 +27,12 @@ cell rails that reach the straps beside the SRAMs and two SRAMs moved off
 the causes of the pass's routing marker and the top's DRC markers; the
 pass's sign-off now has routing alone open (one marker). The top was
 rebuilt on the new pass views with HB2 hold repair at the tree, new clock
-targets and a trim of the partition pins on the routed top; its results
-are in that record as far as they were reached: its ECO met DRT-1231 twice and had not finished, so the top's figures below are still those of the third pass. The sign-off runs are
+targets and a trim of the partition pins on the routed top. The fifth pass
+(`runs/fifth_pass.rst`) finished the top: its ECO sizes the clock gates on
+the routed arrivals, repairs hold with HB2 alone and reroutes the nets
+beside changed cells, a second ECO round mends what the first round's
+routing left, and the finish stage moves drivers still over the slew limit
+to a faster flavour. The sign-off runs are
 recorded in `runs/signoff.csv`. The RTL is frozen (below). `signoff/pending`
 lists every open check with its figure.
 
@@ -47,17 +51,17 @@ SRAM pins rest on the abstract SRAM views and are estimates.
 | routed hold slack at FF, bwt_pass / bwt_frame | at least 0 | +6.1 ps / +5.5 ps (estimate) | 3c51ee4 / 663af12, same runs | met |
 | clock skew within a partition, sign-off | 50 ps (specification 11.2) | pass 54.0 ps, frame 48.7 ps | 3c51ee4 / 663af12, same runs | missed by 4.0 ps for the pass (the locked limit of 80 ps passes) |
 | static IR drop, partitions | at most 0.5% | pass 0.49% (estimate: SRAM power from the stated macro figures); frame not computed (limit names a macro it lacks) | 3c51ee4, same run | met for the pass, open for the frame |
-| routing markers after the router | none | pass 1 (end-of-line keep-out at a g_bank[3] SRAM pin edge), frame 0, top 0 | 3c51ee4 (pass), 663af12 (frame), 8841b4d (top), flow `route` and `eco` stages | open for the pass |
-| partition clock pins, flat routed | 240 ps, matched within 10 ps | 225.0 to 234.7 ps (spread 9.7 ps) | 8841b4d, `make clock-targets` | open |
-| hold buffers | under 10% of cell area | pass 5.3%, frame 4.8%, top 11.2% | 8841b4d, same run | open for the top |
-| flat timing, func, SS / FF | no violation | setup 0.0 ps (latch borrowing), hold -6.7 ps at FF (s_axis_tdata[4] into the ingest register) | 8841b4d, `make flat-timing-all` | open |
-| flat timing, shift, SS / FF | no violation | setup +370.7 ps, hold -3.3 ps; most flops have no capture edge in shift (`runs/flat_timing.rst`) | 8841b4d, same run | open |
-| clock insertion delay, flat | at most 595 ps | 544.0 ps | 8841b4d, `make clock-targets` | met |
-| clock skew across the hierarchy, flat | at most 100 ps | 100.4 ps (89.9 in the second pass) | 8841b4d, same run | missed by 0.4 ps |
-| SLVT share of cells | at most 25% | pass 7.9%, frame 10.5%, top 4.7% | 3c51ee4, 663af12 and 8841b4d, flow reports | met |
+| routing markers after the router | none | pass 1 (end-of-line keep-out at a g_bank[3] SRAM pin edge), frame 0, top 0 | 3c51ee4 (pass), 663af12 (frame), 7506375 (top), flow `route`, `eco` and `eco_fix` stages | open for the pass |
+| partition clock pins, flat routed | 240 ps, matched within 10 ps | 238.8 to 242.2 ps (spread 3.4 ps) | 7506375, `make clock-targets` | met |
+| hold buffers | under 10% of cell area | pass 5.3%, frame 4.8%, top 8.9% | 7506375, same run | met |
+| flat timing, func, SS / FF | no violation | setup 0.0 ps (latch borrowing), hold +9.3 ps at SS and -1.8 ps at FF (u_pass0/dn_blk_data[97] into the top's pass1_up[191], +34.8 ps on the pass's fast view); 3 and 34 partition pins outside their budget | 7506375, `make flat-timing-all` (`runs/fifth_pass.rst`) | open |
+| flat timing, shift, SS / FF | no violation | setup +317.3 ps, hold +23.5 / +1.2 ps; most flops have no capture edge in shift (`runs/flat_timing.rst`) | 7506375, same run | open |
+| clock insertion delay, flat | at most 595 ps | 531.0 ps | 7506375, `make clock-targets` | met |
+| clock skew across the hierarchy, flat | at most 100 ps | 69.5 ps (100.4 in the third pass) | 7506375, same run | met |
+| SLVT share of cells | at most 25% | pass 7.9%, frame 10.5%, top 4.7% | 3c51ee4, 663af12 and 7506375, flow reports | met |
 | four-state reset, scan shift | no unknown control output, every chain shifts | reset: pass on the RTL and on the top's final netlist; scan shift: pass on the final netlists of all three levels | 8841b4d (top), ca49b08 (partitions), `make reset-sim`, `make reset-sim-gates LEVEL=bwt_top`, `make scan-sim LEVEL=... NETLIST=final.v` | met |
 | sign-off command, bwt_pass | SIGNOFF PASS | OPEN: 26 checks pass; routing open (one marker) | 3c51ee4, `signoff run --record` (`runs/fourth_pass.rst`) | open |
-| sign-off command, bwt_frame | SIGNOFF PASS | FAIL on two stale pending rows, which 663af12 removes; every other check passes but power and ir, which stop on the misstated macro limit | 663af12, `signoff run --record` (`runs/third_pass.rst`) | open |
+| sign-off command, bwt_frame | SIGNOFF PASS | OPEN: 25 checks pass; power and ir stop on the misstated macro limit (pending) | 663af12 databases, run again at 1355846, `signoff run --record` (`runs/fifth_pass.rst`) | open |
 | sign-off command, bwt_top | SIGNOFF PASS | FAIL: 23 checks pass; routing, slack and clocks fail only on pending rows that 8841b4d cleared (0 markers, hold met, latch slew met); drc (34 M4.S.2 markers), electrical (3 slews, worst the test_mode input at 360 ps) and levels open | 8841b4d, `signoff run --record` (`runs/third_pass.rst`) | open |
 | static IR drop, top | at most 2.5% | 2.24% (worst rail) | 8841b4d, `signoff run --record` | met |
 
