@@ -232,3 +232,86 @@ LVT (7506375), which leaves every wire in place; its report then read no
 slew violation. The final report read setup 0.0 ps at SS (latch
 borrowing), hold +2.8 ps at FF and +9.3 ps at SS, 16,562 cells, 2,981.2 um2
 of cells, hold buffers at 264.6 um2 (8.9%) and 4.7% SLVT cells.
+
+4.2 Sign-off
+------------
+
+``signoff run signoff/bwt_top.toml -j 8 --record`` on the final database
+and GDS of 7506375 read SIGNOFF OPEN: 28 checks pass, and only levels is open, on its pending
+row (the pass's run is OPEN on one routing marker, the frame's on power and
+IR). slack, clocks, electrical and drc, which failed or stood open in the
+first round's run, pass. The deck ran on 364 of the die's 1,820 windows.
+The figures, against the first round's run:
+
+======================================  ==============  ==============
+figure                                  second round    first round
+======================================  ==============  ==============
+setup slack, SS                         0.0 ps          0.0 ps
+hold slack, FF                          +2.8 ps         -0.86 ps
+clock slew at TT, worst register        passes          61.6 ps
+pins over the 320 ps slew at SS         0               2
+IR drop, VDD / VSS (estimate)           1.69% / 2.24%   1.69% / 2.24%
+power (estimate)                        358.5 mW        358.5 mW
+DRC markers (deck)                      0               0
+======================================  ==============  ==============
+
+4.3 Own checks
+--------------
+
+On the same final databases (top of 7506375, pass of 3c51ee4, frame of
+663af12):
+
+* ``make clock-targets`` passed: insertion 531.0 ps at SS (limit 595),
+  skew within the partitions 57.3 ps for the passes and 60.2 ps for the
+  frame (limit 80), across the hierarchy 69.5 ps (limit 100), partition
+  pins 238.8 to 242.2 ps (240 ps within 10, spread 3.4 ps), the top's
+  flops 2.0 ps under the partitions' sink mean at SS, hold buffers 8.9% of
+  the top's cell area, SLVT 4.7%.
+* ``make scan-sim LEVEL=bwt_top NETLIST=final.v`` passed (34,506 strobes,
+  no macro enable in shift), and ``make reset-sim-gates LEVEL=bwt_top
+  NETLIST=final.v`` passed.
+* ``make flat-timing-all`` failed in all four sessions, with the figures
+  of section 3.4 but for hold at FF in func, -1.8 ps on the same endpoint,
+  and hold +9.3 ps at SS in func: the second round's repairs do not reach
+  the miss, since the top on the pass's view reads +34.8 ps there.
+
+5 Partitions
+============
+
+The pass and the frame were not rebuilt. The changes of this pass alter
+two of their stages' inputs: ``eco.tcl`` (its new steps are off unless a
+level sets them, and the pass and frame set none) and ``finish.tcl`` (the
+drive swaps, which find nothing on either, since their sign-off runs read
+no slew over its limit, and the report's SPEF read into each corner). A
+rebuild from a clean checkout would therefore run their ECO and finish
+stages again, on the same settings as in 3c51ee4 and 663af12.
+
+``signoff run signoff/bwt_frame.toml -j 6 --record`` on the frame's
+databases of 663af12 read SIGNOFF OPEN: 25 checks pass, and power and ir
+stay open on the misstated macro limit of ``signoff/pending``. Its run of
+the third pass had read FAIL on two stale pending rows, which 663af12
+removed. Its figures came out as before (setup +1.3 ps, hold +5.5 ps).
+
+6 Next work
+===========
+
+* Hold at partition outputs. ``write_timing_model`` writes the latest
+  clock-to-output path, so the top's repairs and its sign-off see the
+  fast view 35 to 45 ps late on some pass outputs; flat timing reads
+  -1.8 ps on one of them. Either the views give the earliest path at FF
+  (a second model, or the top's early derate on the views set from flat
+  timing), or the top's ECO repairs those endpoints from flat figures.
+  The boundary net's parasitics differ between the pass's own session and
+  flat timing (38.1 against 13.9 ps): which is nearer the routed net is
+  open.
+* The partition-pin budgets: 3 at SS and 34 at FF in func.
+* The pass's last routing marker and its clock skew of 54.0 ps against the
+  specification's 50 ps, both at the pass's next rebuild, which the top
+  must follow.
+* DRT-1231 still stopped the second round once, on a pin of a cell in the
+  row above or below a changed cell: the neighbour rule could look at the
+  rows above and below as well.
+* ``flow/bwt_top/eco_clock.tcl`` walks up the tree in two procedures of
+  the same shape (``gate_of_sink`` and ``gate_branch``); one walk with a
+  stop condition would serve both.
+* The frame's power and IR wait on the misstated macro limit.

@@ -32,7 +32,8 @@ targets and a trim of the partition pins on the routed top. The fifth pass
 the routed arrivals, repairs hold with HB2 alone and reroutes the nets
 beside changed cells, a second ECO round mends what the first round's
 routing left, and the finish stage moves drivers still over the slew limit
-to a faster flavour. The sign-off runs are
+to a faster flavour. The top's sign-off now has only levels open, which
+waits on the partitions. The sign-off runs are
 recorded in `runs/signoff.csv`. The RTL is frozen (below). `signoff/pending`
 lists every open check with its figure.
 
@@ -59,11 +60,11 @@ SRAM pins rest on the abstract SRAM views and are estimates.
 | clock insertion delay, flat | at most 595 ps | 531.0 ps | 7506375, `make clock-targets` | met |
 | clock skew across the hierarchy, flat | at most 100 ps | 69.5 ps (100.4 in the third pass) | 7506375, same run | met |
 | SLVT share of cells | at most 25% | pass 7.9%, frame 10.5%, top 4.7% | 3c51ee4, 663af12 and 7506375, flow reports | met |
-| four-state reset, scan shift | no unknown control output, every chain shifts | reset: pass on the RTL and on the top's final netlist; scan shift: pass on the final netlists of all three levels | 8841b4d (top), ca49b08 (partitions), `make reset-sim`, `make reset-sim-gates LEVEL=bwt_top`, `make scan-sim LEVEL=... NETLIST=final.v` | met |
+| four-state reset, scan shift | no unknown control output, every chain shifts | reset: pass on the RTL and on the top's final netlist; scan shift: pass on the final netlists of all three levels | 7506375 (top), ca49b08 (partitions), `make reset-sim`, `make reset-sim-gates LEVEL=bwt_top`, `make scan-sim LEVEL=... NETLIST=final.v` | met |
 | sign-off command, bwt_pass | SIGNOFF PASS | OPEN: 26 checks pass; routing open (one marker) | 3c51ee4, `signoff run --record` (`runs/fourth_pass.rst`) | open |
 | sign-off command, bwt_frame | SIGNOFF PASS | OPEN: 25 checks pass; power and ir stop on the misstated macro limit (pending) | 663af12 databases, run again at 1355846, `signoff run --record` (`runs/fifth_pass.rst`) | open |
-| sign-off command, bwt_top | SIGNOFF PASS | FAIL: 23 checks pass; routing, slack and clocks fail only on pending rows that 8841b4d cleared (0 markers, hold met, latch slew met); drc (34 M4.S.2 markers), electrical (3 slews, worst the test_mode input at 360 ps) and levels open | 8841b4d, `signoff run --record` (`runs/third_pass.rst`) | open |
-| static IR drop, top | at most 2.5% | 2.24% (worst rail) | 8841b4d, `signoff run --record` | met |
+| sign-off command, bwt_top | SIGNOFF PASS | OPEN: 28 checks pass, hold +2.8 ps at FF, 0 DRC markers on the deck's windows, no slew over its limit; levels open (the partitions' runs are OPEN) | 7506375, `signoff run --record` (`runs/fifth_pass.rst`) | open on the partitions |
+| static IR drop, top | at most 2.5% | 2.24% (worst rail, estimate) | 7506375, `signoff run --record` | met |
 
 The RTL is frozen at commit 36f91ef. Any later RTL change needs a reason
 from a report, a review or a failing test. One change was made since, in
@@ -92,7 +93,7 @@ sign-off and is needed to judge every level.
 | `make ci` | the CI checks: lock, design, bench, coverage and mutants of every level, the pass flow through global placement, early sign-off of every level, the floorplan check and the model (this is the test command) |
 | `make model` | the reference model against a direct sort on the project's cases, and the cycle model |
 | `make synth` / `make place` | synthesis and placement of every level, into `build/` |
-| `make views-bwt_pass`, `make gds-bwt_top` and the like | a level through the clock tree, routing, the ECO (repairs with incremental routing, then threshold-voltage swaps), fill, GDS and its timing views |
+| `make views-bwt_pass`, `make gds-bwt_top` and the like | a level through the clock tree, routing, the ECO (repairs with incremental routing, then threshold-voltage swaps; a second round `eco_fix` where the level sets `ECO_FIX`), fill, GDS and its timing views |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then `clock-targets`, `flat-timing-all`, `reset-sim` and `scan-sim-all` |
 | `make coverage` | the sign-off coverage check of every level |
 
