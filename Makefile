@@ -78,6 +78,15 @@ export TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS TAP_CELL_NAME TECH_LEF SC_LEF_
 export MACRO_LEF_FILES RTL_FILES PRIMARY_VT SYNTH_MACRO_LIB_FILES MACRO_FAST_LIB_FILES
 export MACRO_TYPICAL_LIB_FILES
 
+# An input list holds the hash of every input file and the settings of a
+# stage. It is rewritten only when that content changes, so a stage is redone
+# on content and never on file dates.
+define input_list
+	@mkdir -p $(@D) $(LOG_DIR)
+	@new=$@.new.$$$$; { echo "$(2)"; sha256sum $(1); } > $$new && \
+	 if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+endef
+
 # ----------------------------------------------------------------------------
 # Level settings
 # ----------------------------------------------------------------------------
@@ -103,15 +112,6 @@ ROW_HALO       ?= 2
 export DIE_AREA CORE_AREA PLACE_CHECKS MAX_LAYER PLACE_DENSITY PDN_TCL PIN_LAYERS_H PIN_LAYERS_V
 export ROW_HALO
 export IMAGE_RESOLUTION
-
-# An input list holds the hash of every input file and the settings of a
-# stage. It is rewritten only when that content changes, so a stage is redone
-# on content and never on file dates.
-define input_list
-	@mkdir -p $(@D) $(LOG_DIR)
-	@{ echo "$(2)"; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
 
 define run_logged
 	@echo "[$(LEVEL)] $(1)"
@@ -457,6 +457,7 @@ ci:
 	step "early bwt_frame" $(SIGNOFF) run signoff/bwt_frame.toml -j $(THREADS) --early $(CI_EARLY_bwt_frame) --out $(CI_DIR)/bwt_frame.early; \
 	step "early bwt_top" $(SIGNOFF) run signoff/bwt_top.toml -j $(THREADS) --early $(CI_EARLY_bwt_top) --out $(CI_DIR)/bwt_top.early; \
 	step "model" $(MAKE) --no-print-directory model; \
+	step "flat script cases" $(MAKE) --no-print-directory flat-spef-cases; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -11,7 +11,25 @@ SRAM_LIB_FILES := $(SYNTH_MACRO_LIB_FILES)
 SRAM_LEF_FILES := $(foreach macro,$(SRAMS),$(PLATFORM_DIR)/lef/$(macro).lef)
 RUN_STA         = $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit
 
-export FLAT_BUILD SRAM_LIB_FILES SRAM_LEF_FILES CLOCK_DIR
+FLAT_SPEF_DIR   = $(FLAT_DIR)/spef
+FLAT_PARTITIONS = bwt_pass bwt_frame
+FLAT_SPEFS      = $(foreach partition,$(FLAT_PARTITIONS),$(FLAT_SPEF_DIR)/$(partition).spef)
+
+.SECONDARY: $(FLAT_SPEFS:.spef=.inputs)
+
+export FLAT_BUILD SRAM_LIB_FILES SRAM_LEF_FILES CLOCK_DIR FLAT_SPEF_DIR
+
+# ----------------------------------------------------------------------------
+# Partition SPEFs for the flat sessions
+# ----------------------------------------------------------------------------
+# Each is the partition's final SPEF with its coupling capacitors grounded
+# (scripts/flat_spef.py), written again when the source or the script
+# changes in content.
+$(FLAT_SPEF_DIR)/%.inputs: FORCE
+	$(call input_list,$(FLAT_BUILD)/$*/final.spef scripts/flat_spef.py,)
+
+$(FLAT_SPEF_DIR)/%.spef: $(FLAT_SPEF_DIR)/%.inputs
+	$(PYTHON) scripts/flat_spef.py $(FLAT_BUILD)/$*/final.spef $@
 
 # The tool's warnings stay in the log, and the script's own lines are shown.
 # Arguments: log file, command
@@ -38,7 +56,7 @@ CLOCK_RUN       = $(if $(LEVEL),$(notdir $(LEVEL_DIR))_$(CLOCK_STAGE),flat)$(if 
 CLOCK_TOOL      = $(if $(filter final,$(CLOCK_STAGE)),$(RUN_STA),$(OPENROAD) -no_init -no_splash -threads $(FLAT_THREADS) -exit)
 
 .PHONY: clock-targets
-clock-targets: | $(LIB_FILES) $(FAST_LIB_FILES)
+clock-targets: $(if $(LEVEL),,$(FLAT_SPEFS)) | $(LIB_FILES) $(FAST_LIB_FILES)
 	$(call flat_run,$(FLAT_DIR)/clock_targets_$(CLOCK_RUN).log,\
 	  CLOCK_LEVEL=$(LEVEL) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_LIMITS=$(CLOCK_LIMITS) \
 	  $(CLOCK_TOOL) scripts/clock_targets.tcl)
@@ -55,7 +73,7 @@ FLAT_LIMITS    ?=
 FLAT_RUN        = $(MODE)_$(FLAT_CORNER)$(if $(FLAT_LIMITS),_$(basename $(notdir $(FLAT_LIMITS))))
 
 .PHONY: flat-timing flat-timing-all
-flat-timing: | $(LIB_FILES) $(FAST_LIB_FILES)
+flat-timing: $(FLAT_SPEFS) | $(LIB_FILES) $(FAST_LIB_FILES)
 	$(call flat_run,$(FLAT_DIR)/timing_$(FLAT_RUN).log,\
 	  FLAT_MODE=$(MODE) FLAT_CORNER=$(FLAT_CORNER) FLAT_LIMITS=$(FLAT_LIMITS) \
 	  FLAT_REPORTS=$(FLAT_DIR)/timing_$(FLAT_RUN) $(RUN_STA) scripts/flat_timing.tcl)
@@ -97,3 +115,17 @@ flat-timing-cases:
 	@! $(MAKE) --no-print-directory FLAT_BUILD=$(FLAT_CASE_DIR)/unlinked FLAT_DIR=$(FLAT_CASE_DIR)/unlinked flat-timing
 	@grep -q "^flat-timing: FAIL 1 cells are not linked" $(FLAT_CASE_DIR)/unlinked/timing_func_slow.log
 	@echo "flat-timing-cases: the tight budget and the unlinked flop fail, as they must"
+
+# The SPEF conversion: the good case must give the expected file, the bad
+# case (a coupling capacitor with no node on the net that lists it) must
+# fail. It needs no build, so CI runs it.
+.PHONY: flat-spef-cases
+flat-spef-cases:
+	@mkdir -p $(FLAT_CASE_DIR)
+	@$(PYTHON) scripts/flat_spef.py tests/cases/flat_spef_good.spef $(FLAT_CASE_DIR)/flat_spef_good.spef
+	@cmp tests/cases/flat_spef_good.expected.spef $(FLAT_CASE_DIR)/flat_spef_good.spef
+	@! $(PYTHON) scripts/flat_spef.py tests/cases/flat_spef_bad.spef $(FLAT_CASE_DIR)/flat_spef_bad.spef 2> $(FLAT_CASE_DIR)/flat_spef_bad.log
+	@grep -q "^flat_spef: FAIL .*coupling capacitor with 0 nodes on net" $(FLAT_CASE_DIR)/flat_spef_bad.log
+	@test ! -e $(FLAT_CASE_DIR)/flat_spef_bad.spef
+	@echo "flat-spef-cases: the good case gives the expected file and the bad case fails, as it must"
+

@@ -74,6 +74,9 @@ if {$from_database} {
   foreach name [concat $partition_cells bwt_top] {
     lappend inputs $build/$name/final.v $build/$name/final.spef $build/$name/final.def
   }
+  foreach name $partition_cells {
+    lappend inputs $::env(FLAT_SPEF_DIR)/$name.spef
+  }
 } else {
   set inputs [lmap suffix {v spef def} {file join $::env(LEVEL_DIR) final.$suffix}]
 }
@@ -133,15 +136,17 @@ if {$flat} {
 # Parasitics
 # The top's own SPEF goes first. A partition's SPEF then joins each net
 # that leaves through a partition pin to the top's network of that net, and
-# a top SPEF read later would replace those joined networks.
+# a top SPEF read later would replace those joined networks. The partitions'
+# SPEFs are read as scripts/flat_spef.py writes them, with the coupling
+# capacitors grounded, since the read with -path drops those at the ports.
 if {$flat} {
   read_spef $build/bwt_top/final.spef
   lappend sources $build/bwt_top/final.v $build/bwt_top/final.spef
   dict for {instance ref} $partitions {
-    read_spef -path $instance $build/$ref/final.spef
+    read_spef -path $instance $::env(FLAT_SPEF_DIR)/$ref.spef
   }
   foreach ref $partition_cells {
-    lappend sources $build/$ref/final.v $build/$ref/final.spef
+    lappend sources $build/$ref/final.v $::env(FLAT_SPEF_DIR)/$ref.spef
   }
 } elseif {!$from_database} {
   read_spef $level_dir/final.spef

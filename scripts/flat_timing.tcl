@@ -59,6 +59,9 @@ foreach name [concat $partition_cells bwt_top] {
   need_file $build/$name/final.v
   need_file $build/$name/final.spef
 }
+foreach name $partition_cells {
+  need_file $::env(FLAT_SPEF_DIR)/$name.spef
+}
 
 suppress_msg 1212 1140
 
@@ -101,16 +104,20 @@ if {![dict size $partitions]} {
 # Parasitics
 # The top's own SPEF goes first. A partition's SPEF then joins each net
 # that leaves through a partition pin to the top's network of that net, and
-# a top SPEF read later would replace those joined networks.
+# a top SPEF read later would replace those joined networks. The partitions'
+# SPEFs are read as scripts/flat_spef.py writes them, with the coupling
+# capacitors grounded as a partition's own read grounds them, since the read
+# with -path drops those at the ports.
 read_spef $build/bwt_top/final.spef
 dict for {instance ref} $partitions {
-  read_spef -path $instance $build/$ref/final.spef
+  read_spef -path $instance $::env(FLAT_SPEF_DIR)/$ref.spef
 }
 
 puts "flat-timing: mode $mode, corner $corner"
 foreach name [concat bwt_top $partition_cells] {
   puts "flat-timing: read $build/$name/final.v and final.spef"
 }
+puts "flat-timing: partition SPEFs from $::env(FLAT_SPEF_DIR), coupling grounded"
 puts "flat-timing: partitions [join [dict keys $partitions] {, }]"
 
 # ============================================================================
@@ -496,6 +503,7 @@ dict for {instance ref} $partitions {
 
 # Tables
 set channel [open $reports/budgets.txt w]
+puts $channel "# mode $mode, corner $corner, budget $budget_min to $budget_max ps"
 puts $channel [format "%-9s %-7s %-24s %9s %9s" instance side pin "min ps" "max ps"]
 foreach row $rows {
   lassign $row instance direction port low high
