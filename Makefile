@@ -205,7 +205,12 @@ ECO_HOLD_CELLS  ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R H
 ECO_NEIGHBOUR_NETS ?= 0
 # Register clock pins over this slew (ps) get a driver of their own; 0: none.
 ECO_CLOCK_SINK_SLEW ?= 0
+# Cells by name, each with the master that it takes, in round 1.
+ECO_RESIZE      ?=
+# Partition pins short of their hold budget (written by scripts/budget_list.py).
+ECO_BUDGET_FILE ?=
 export ECO_HOLD_MARGIN ECO_MOVES ECO_HOLD_CELLS ECO_NEIGHBOUR_NETS ECO_CLOCK_SINK_SLEW
+export ECO_RESIZE ECO_BUDGET_FILE
 
 # The incremental detailed route can stop with DRT-1231 (a pin without an
 # access point) on a net that the ECO did not touch. The stage then runs again
@@ -216,8 +221,8 @@ ECO_RETRIES      ?= 3
 ECO_EDIT_TCL     ?=
 export ECO_EDIT_TCL
 
-ECO_INPUT_FILES = flow/common/setup.tcl $(ECO_TCL) $(ECO_EDIT_TCL) flow/common/extract.tcl flow/common/clock_procs.tcl $(FUNC_SDC) $(POST_CTS_LIBS)
-ECO_SETTINGS    = $(ECO_HOLD_MARGIN) $(ECO_MOVES) $(DROUTE_END_ITER) $(ECO_REROUTE_PINS) $(ECO_RETRIES) $(ECO_HOLD_CELLS) $(ECO_NEIGHBOUR_NETS) $(ECO_CLOCK_SINK_SLEW)
+ECO_INPUT_FILES = flow/common/setup.tcl $(ECO_TCL) $(ECO_EDIT_TCL) $(ECO_BUDGET_FILE) flow/common/extract.tcl flow/common/clock_procs.tcl $(FUNC_SDC) $(POST_CTS_LIBS)
+ECO_SETTINGS    = $(ECO_HOLD_MARGIN) $(ECO_MOVES) $(DROUTE_END_ITER) $(ECO_REROUTE_PINS) $(ECO_RETRIES) $(ECO_HOLD_CELLS) $(ECO_NEIGHBOUR_NETS) $(ECO_CLOCK_SINK_SLEW) $(ECO_RESIZE)
 
 # Arguments: round, stage name
 define eco_run
@@ -457,7 +462,7 @@ ci:
 	step "early bwt_frame" $(SIGNOFF) run signoff/bwt_frame.toml -j $(THREADS) --early $(CI_EARLY_bwt_frame) --out $(CI_DIR)/bwt_frame.early; \
 	step "early bwt_top" $(SIGNOFF) run signoff/bwt_top.toml -j $(THREADS) --early $(CI_EARLY_bwt_top) --out $(CI_DIR)/bwt_top.early; \
 	step "model" $(MAKE) --no-print-directory model; \
-	step "flat script cases" $(MAKE) --no-print-directory flat-spef-cases; \
+	step "flat script cases" $(MAKE) --no-print-directory flat-spef-cases budget-list-cases; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -61,6 +61,16 @@ ECO_NEIGHBOUR_NETS = 1
 # One flop hung on an upper tree net had 64 ps of clock slew on the routed
 # top, every other register under 40 ps.
 ECO_CLOCK_SINK_SLEW = 50
+# Flat timing of the fifth pass (7506375) put the top's side of u_frame/out_valid
+# 27.5 ps over its 444 ps budget at SS, on the AND5x1 that drives 11.8 fF
+# into response_data[1] (147 ps, slew 194 ps); an AND5x2 there takes 46 ps
+# off that path on the routed top.
+ECO_RESIZE       = _14708_ AND5x2_ASAP7_75t_R
+# Partition output pins whose side at the top takes less than their hold
+# budget in that flat timing (35: 34 in func at FF, the two at SS among
+# them, and one more in shift at SS): their loads get delay cells. The file
+# is written by scripts/budget_list.py (make budget-list).
+ECO_BUDGET_FILE  = flow/bwt_top/eco_budget.txt
 # A second round mends what the first round's routing left: on the fourth
 # pass's top, two inverters into u_pass0 over the slew limit and two
 # ingest-buffer shift paths at -2.9 and -0.7 ps of hold at FF.

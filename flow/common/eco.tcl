@@ -67,6 +67,23 @@ foreach {pattern dx dy} $moves {
   }
 }
 
+# Cell sizes
+# A level lists cells by name with the master that each takes (ECO_RESIZE),
+# for a path that the flat reports show outside its budget.
+set resizes {}
+if {$eco_round == 1} {
+  set resizes $::env(ECO_RESIZE)
+}
+foreach {name master_name} $resizes {
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "eco: cannot size $name to $master_name"
+  }
+  puts "eco: $name sized from [[$inst getMaster] getName] to $master_name"
+  $inst swapMaster $master
+}
+
 # Level edits
 # A level may name a script of its own (ECO_EDIT_TCL), which runs here on
 # the extracted database; the cells that it moves, resizes or adds are
@@ -142,6 +159,102 @@ if {[llength $hold_cells] == 0} {
 }
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Partition pin budgets
+# A level may name a file (ECO_BUDGET_FILE, written by scripts/budget_list.py
+# from the flat reports) of partition pins whose side at this level takes
+# less than the partition's hold budget, each with the delay in ps that it
+# lacks. In round 1 the loads of each such pin at this level (for an input,
+# the pin itself) get delay cells of the first hold cell ahead of them, one
+# at a time, until the cells' own delay at the fast corner covers what the
+# pin lacks. The cells' new nets have no parasitics yet, so each cell's
+# delay is taken at its pins' load alone, which is less than it has routed.
+# Earliest arrival at a pin, in ps
+proc pin_arrival_min {pin} {
+  set values {}
+  foreach rf {rise fall} {
+    set value [get_property $pin arrival_min_$rf]
+    if {[string is double -strict $value] && ![string match -nocase *inf* $value]} {
+      lappend values $value
+    }
+  }
+  if {![llength $values]} {
+    error "eco: [get_full_name $pin] has no early arrival"
+  }
+  return [tcl::mathfunc::min {*}$values]
+}
+set budget_entries {}
+if {$eco_round == 1 && $::env(ECO_BUDGET_FILE) ne ""} {
+  set channel [open $::env(ECO_BUDGET_FILE)]
+  foreach line [split [read $channel] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      error "eco: $::env(ECO_BUDGET_FILE): cannot read '$line'"
+    }
+    lappend budget_entries $line
+  }
+  close $channel
+  if {![llength $budget_entries]} {
+    error "eco: $::env(ECO_BUDGET_FILE) lists no pin"
+  }
+}
+set budget_cells 0
+foreach entry $budget_entries {
+  lassign $entry pin_name lacking
+  lassign [split $pin_name /] inst_name term_name
+  set inst [$block findInst $inst_name]
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $term_name]}]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: budget pin $pin_name is not connected here"
+  }
+  if {[$iterm isOutputSignal]} {
+    set loads {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isInputSignal]} {
+        lappend loads $other
+      }
+    }
+  } else {
+    set loads [list $iterm]
+  }
+  if {![llength $loads]} {
+    error "eco: budget pin $pin_name has no load here"
+  }
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  set added 0.0
+  set count 0
+  while {$added < $lacking} {
+    if {$count == 4} {
+      error "eco: budget pin $pin_name still lacks delay after four cells"
+    }
+    set net_name [[[lindex $loads 0] getNet] getName]
+    set name "budget_hold_$budget_cells"
+    insert_buffer -net $net_name -buffer_cell [lindex $hold_cells 0] \
+      -load_pins [lmap load $loads {sta::find_pin [iterm_name $load]}] \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -buffer_name $name -net_name ${name}_net
+    # The tool may append a number to the names given, so the new cell is
+    # found as the loads' driver.
+    set cell NULL
+    foreach other [[[lindex $loads 0] getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set cell [$other getInst]
+      }
+    }
+    if {$cell eq "NULL" || [[$cell getMaster] getName] ne [lindex $hold_cells 0]} {
+      error "eco: no delay cell was inserted ahead of $pin_name's loads"
+    }
+    set cell_name [$cell getName]
+    set added [expr {$added + [pin_arrival_min [sta::find_pin $cell_name/Y]] - [pin_arrival_min [sta::find_pin $cell_name/A]]}]
+    incr count
+    incr budget_cells
+  }
+  puts [format "eco: %s lacks %.1f ps of its hold budget, %d cells add %.1f ps" $pin_name $lacking $count $added]
+}
+puts "eco: $budget_cells delay cells for [llength $budget_entries] partition pin budgets"
 set_dont_use $hold_cells
 
 detailed_placement

@@ -97,7 +97,8 @@ sign-off and is needed to judge every level.
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then `clock-targets`, `flat-timing-all`, `reset-sim` and `scan-sim-all` |
 | `make coverage` | the sign-off coverage check of every level |
 | `make clock-targets`, `make flat-timing-all` | the clock targets and flat timing across the routed levels; the partitions' SPEFs are read as `scripts/flat_spef.py` writes them, with coupling grounded |
-| `make flat-spef-cases` | the good and bad cases of the SPEF conversion (in CI) |
+| `make budget-list` | the partition pins short of their hold budget in the functional flat runs, into `flow/bwt_top/eco_budget.txt`, which the top's ECO reads |
+| `make flat-spef-cases budget-list-cases` | the good and bad cases of those two scripts (in CI) |
 
 `.ci/run` installs what CI needs and runs `make ci`.
 
