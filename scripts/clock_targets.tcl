@@ -593,7 +593,8 @@ foreach cell [get_cells -hierarchical *] {
   }
   dict incr areas $group,cells
   dict set areas $group,cell_area [expr {[dict_value $areas $group,cell_area 0.0] + $area}]
-  if {[string match hold* [lindex [split $name /] end]]} {
+  set leaf [lindex [split $name /] end]
+  if {[string match hold* $leaf] || [string match budget_hold* $leaf]} {
     dict set areas $group,hold_area [expr {[dict_value $areas $group,hold_area 0.0] + $area}]
   }
   if {[string match *_ASAP7_75t_SL $ref]} {
@@ -630,7 +631,7 @@ if {$flat} {
 
 puts ""
 puts "Cells of each group, areas in um2. Hold buffers are the cells that repair_timing"
-puts "named hold*, and the SLVT share counts cells."
+puts "named hold* and the ECO's budget cells (budget_hold*), and the SLVT share counts cells."
 puts ""
 set row "%-9s %7s %10s %9s %7s %7s %6s %10s %10s %7s"
 puts [format $row group cells "cell area" "hold area" "hold %" "SLVT %" srams "macro area" "core area" "util %"]
