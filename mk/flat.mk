@@ -135,16 +135,21 @@ flat-spef-cases:
 # The partition pins short of their hold budget in the flat runs of both
 # modes at both corners, with 2 ps of margin, for ECO_BUDGET_FILE. The list is
 # committed: run this after the flat runs of a routed top, and the top's ECO
-# takes the new list.
+# takes the new list. The ECO starts from the routed database each time, so
+# the list that built the top is the base: its pins stay, and a pin still
+# short has its shortfall added.
 BUDGET_MARGIN ?= 2.0
+BUDGET_FILE   := flow/bwt_top/eco_budget.txt
 .PHONY: budget-list
 budget-list:
-	$(PYTHON) scripts/budget_list.py flow/bwt_top/eco_budget.txt $(BUDGET_MARGIN) \
+	$(PYTHON) scripts/budget_list.py $(if $(wildcard $(BUDGET_FILE)),--base $(BUDGET_FILE)) \
+	  $(BUDGET_FILE) $(BUDGET_MARGIN) \
 	  $(FLAT_DIR)/timing_func_slow $(FLAT_DIR)/timing_func_fast \
 	  $(FLAT_DIR)/timing_shift_slow $(FLAT_DIR)/timing_shift_fast
 
-# The list from three hand-written reports must equal the expected file, and
-# a report of a mode that the flat runs do not have must stop it. It needs no build, so CI runs it.
+# The list from three hand-written reports, alone and on a base list, must
+# equal the expected files, and a report of a mode that the flat runs do not
+# have must stop it. It needs no build, so CI runs it.
 BUDGET_CASES := tests/cases/budget_list
 .PHONY: budget-list-cases
 budget-list-cases:
@@ -152,8 +157,11 @@ budget-list-cases:
 	@$(PYTHON) scripts/budget_list.py $(FLAT_CASE_DIR)/budget_list.txt 2.0 \
 	  $(BUDGET_CASES)/func_slow $(BUDGET_CASES)/func_fast $(BUDGET_CASES)/shift_slow
 	@cmp $(BUDGET_CASES)/expected.txt $(FLAT_CASE_DIR)/budget_list.txt
+	@$(PYTHON) scripts/budget_list.py --base $(BUDGET_CASES)/base.txt $(FLAT_CASE_DIR)/budget_list_base.txt 2.0 \
+	  $(BUDGET_CASES)/func_slow $(BUDGET_CASES)/func_fast $(BUDGET_CASES)/shift_slow
+	@cmp $(BUDGET_CASES)/expected_base.txt $(FLAT_CASE_DIR)/budget_list_base.txt
 	@! $(PYTHON) scripts/budget_list.py $(FLAT_CASE_DIR)/budget_list_bad.txt 2.0 \
 	  $(BUDGET_CASES)/func_slow $(BUDGET_CASES)/scan_slow 2> $(FLAT_CASE_DIR)/budget_list_bad.log
 	@grep -q "^budget_list: FAIL .* is of mode scan, not func or shift" $(FLAT_CASE_DIR)/budget_list_bad.log
 	@test ! -e $(FLAT_CASE_DIR)/budget_list_bad.txt
-	@echo "budget-list-cases: the three reports give the expected list and the unknown mode fails, as it must"
+	@echo "budget-list-cases: the three reports give the expected lists and the unknown mode fails, as it must"

@@ -33,7 +33,12 @@ the routed arrivals, repairs hold with HB2 alone and reroutes the nets
 beside changed cells, a second ECO round mends what the first round's
 routing left, and the finish stage moves drivers still over the slew limit
 to a faster flavour. The top's sign-off now has only levels open, which
-waits on the partitions. The sign-off runs are
+waits on the partitions. The sixth pass (`runs/sixth_pass.rst`) found that
+the flat sessions dropped the coupling capacitance of the partitions' port
+wires, which had made the one flat hold miss at FF, and took the partition
+pins still outside their budget into the top's ECO: flat hold now passes at
+both corners in both modes, and one partition pin stays 0.1 ps short of its
+hold budget at FF. The sign-off runs are
 recorded in `runs/signoff.csv`. The RTL is frozen (below). `signoff/pending`
 lists every open check with its figure.
 
@@ -52,15 +57,16 @@ SRAM pins rest on the abstract SRAM views and are estimates.
 | routed hold slack at FF, bwt_pass / bwt_frame | at least 0 | +6.1 ps / +5.5 ps (estimate) | 3c51ee4 / 663af12, same runs | met |
 | clock skew within a partition, sign-off | 50 ps (specification 11.2) | pass 54.0 ps, frame 48.7 ps | 3c51ee4 / 663af12, same runs | missed by 4.0 ps for the pass (the locked limit of 80 ps passes) |
 | static IR drop, partitions | at most 0.5% | pass 0.49% (estimate: SRAM power from the stated macro figures); frame not computed (limit names a macro it lacks) | 3c51ee4, same run | met for the pass, open for the frame |
-| routing markers after the router | none | pass 1 (end-of-line keep-out at a g_bank[3] SRAM pin edge), frame 0, top 0 | 3c51ee4 (pass), 663af12 (frame), 7506375 (top), flow `route`, `eco` and `eco_fix` stages | open for the pass |
-| partition clock pins, flat routed | 240 ps, matched within 10 ps | 238.8 to 242.2 ps (spread 3.4 ps) | 7506375, `make clock-targets` | met |
-| hold buffers | under 10% of cell area | pass 5.3%, frame 4.8%, top 8.9% | 7506375, same run | met |
-| flat timing, func, SS / FF | no violation | setup 0.0 ps (latch borrowing), hold +9.3 ps at SS and -1.8 ps at FF (u_pass0/dn_blk_data[97] into the top's pass1_up[191], +34.8 ps on the pass's fast view); 3 and 34 partition pins outside their budget | 7506375, `make flat-timing-all` (`runs/fifth_pass.rst`) | open |
-| flat timing, shift, SS / FF | no violation | setup +317.3 ps, hold +23.5 / +1.2 ps; most flops have no capture edge in shift (`runs/flat_timing.rst`) | 7506375, same run | open |
-| clock insertion delay, flat | at most 595 ps | 531.0 ps | 7506375, `make clock-targets` | met |
-| clock skew across the hierarchy, flat | at most 100 ps | 69.5 ps (100.4 in the third pass) | 7506375, same run | met |
-| SLVT share of cells | at most 25% | pass 7.9%, frame 10.5%, top 4.7% | 3c51ee4, 663af12 and 7506375, flow reports | met |
-| four-state reset, scan shift | no unknown control output, every chain shifts | reset: pass on the RTL and on the top's final netlist; scan shift: pass on the final netlists of all three levels | 7506375 (top), ca49b08 (partitions), `make reset-sim`, `make reset-sim-gates LEVEL=bwt_top`, `make scan-sim LEVEL=... NETLIST=final.v` | met |
+| routing markers after the router | none | pass 1 (end-of-line keep-out at a g_bank[3] SRAM pin edge), frame 0, top 0 | 3c51ee4 (pass), 663af12 (frame), 5ad61c1 (top), flow `route`, `eco` and `eco_fix` stages | open for the pass |
+| partition clock pins, flat routed | 240 ps, matched within 10 ps | 238.8 to 242.2 ps (spread 3.4 ps) | 5ad61c1 top, `make clock-targets` at 062c0ed (`runs/sixth_pass.rst`) | met |
+| hold buffers | under 10% of cell area | pass 5.3%, frame 4.8%, top 9.0% (with the 35 budget cells) | 5ad61c1 top, same run | met |
+| flat timing, func, SS / FF | no violation | setup 0.0 ps (latch borrowing), hold +10.7 ps at SS and +1.2 ps at FF, +5.5 ps across partition boundaries; every partition pin within its budget at SS, one 0.1 ps short of its hold budget at FF (u_pass1/dn_ord_data[9]) | 5ad61c1 top, `make flat-timing-all` at 062c0ed (`runs/sixth_pass.rst`) | met at SS, open at FF (one budget pin) |
+| flat timing, shift, SS / FF | no violation | setup +317.3 / +566.7 ps, hold +23.5 / +5.4 ps, every partition pin within its budget; most flops have no capture edge in shift (`runs/flat_timing.rst`) | 5ad61c1 top, same run | open (capture edge) |
+| hold behind partition port wires with coupling at its early bound | no target (no check times crosstalk) | 36 endpoints below 0 at FF, worst -15.3 ps into pass1_up[191], on partition fast views written with coupling at 0 (`runs/sixth_pass.rst`, section 2.4) | 5ad61c1 top, scratch session | known weakness |
+| clock insertion delay, flat | at most 595 ps | 530.9 ps | 5ad61c1 top, `make clock-targets` | met |
+| clock skew across the hierarchy, flat | at most 100 ps | 69.4 ps (100.4 in the third pass) | 5ad61c1 top, same run | met |
+| SLVT share of cells | at most 25% | pass 7.9%, frame 10.5%, top 4.7% | 3c51ee4, 663af12 and 5ad61c1, flow reports | met |
+| four-state reset, scan shift | no unknown control output, every chain shifts | reset: pass on the RTL and on the top's final netlist; scan shift: pass on the final netlists of all three levels | 5ad61c1 (top), ca49b08 (partitions), `make reset-sim`, `make reset-sim-gates LEVEL=bwt_top`, `make scan-sim LEVEL=... NETLIST=final.v` | met |
 | sign-off command, bwt_pass | SIGNOFF PASS | OPEN: 26 checks pass; routing open (one marker) | 3c51ee4, `signoff run --record` (`runs/fourth_pass.rst`) | open |
 | sign-off command, bwt_frame | SIGNOFF PASS | OPEN: 25 checks pass; power and ir stop on the misstated macro limit (pending) | 663af12 databases, run again at 1355846, `signoff run --record` (`runs/fifth_pass.rst`) | open |
 | sign-off command, bwt_top | SIGNOFF PASS | OPEN: 28 checks pass, hold +2.8 ps at FF, 0 DRC markers on the deck's windows, no slew over its limit; levels open (the partitions' runs are OPEN) | 7506375, `signoff run --record` (`runs/fifth_pass.rst`) | open on the partitions |
@@ -97,7 +103,7 @@ sign-off and is needed to judge every level.
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then `clock-targets`, `flat-timing-all`, `reset-sim` and `scan-sim-all` |
 | `make coverage` | the sign-off coverage check of every level |
 | `make clock-targets`, `make flat-timing-all` | the clock targets and flat timing across the routed levels; the partitions' SPEFs are read as `scripts/flat_spef.py` writes them, with coupling grounded |
-| `make budget-list` | the partition pins short of their hold budget in the functional flat runs, into `flow/bwt_top/eco_budget.txt`, which the top's ECO reads |
+| `make budget-list` | the partition pins short of their hold budget in the four flat runs, added to `flow/bwt_top/eco_budget.txt`, which the top's ECO reads |
 | `make flat-spef-cases budget-list-cases` | the good and bad cases of those two scripts (in CI) |
 
 `.ci/run` installs what CI needs and runs `make ci`.
