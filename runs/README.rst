@@ -33,6 +33,7 @@ F-4     bwt_frame  route      663af12   +1.3         0         +5.5         0   
 T-4     bwt_top    route      8841b4d   0.0          0         +4.1         0         0      16,455       3,095
 P-5     bwt_pass   route      3c51ee4   +4.7         0         +6.1         0         1      33,705       4,567
 T-5     bwt_top    route      7506375   0.0          0         +2.8         0         0      16,562       2,981
+T-6     bwt_top    route      5ad61c1   0.0          0         +1.2         0         0      16,601       2,984
 ======  =========  =========  ========  ===========  ========  ===========  ========  =====  ===========  ===============
 
 P-1 is the first placement, timed again with scan_en and test_mode held at 0
@@ -56,6 +57,11 @@ bwt_top    13     10         178           104    \-
 
 The records are these:
 
+* ``sixth_pass.rst``: the flat sessions' read of the partitions' port
+  parasitics (coupling grounded), the budget ECO on the top (delay cells on
+  the partition pins short of their hold budget, one cell sized up), its
+  sign-off run and the flat clock, timing, scan and reset figures, and the
+  hold at the port wires with coupling at its early bound,
 * ``fifth_pass.rst``: the top's ECO finished (clock gates sized on the
   routed arrivals, HB2 repair, neighbour nets, a second ECO round and
   drive swaps at the finish), its two sign-off runs and the flat clock,

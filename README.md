@@ -69,8 +69,8 @@ SRAM pins rest on the abstract SRAM views and are estimates.
 | four-state reset, scan shift | no unknown control output, every chain shifts | reset: pass on the RTL and on the top's final netlist; scan shift: pass on the final netlists of all three levels | 5ad61c1 (top), ca49b08 (partitions), `make reset-sim`, `make reset-sim-gates LEVEL=bwt_top`, `make scan-sim LEVEL=... NETLIST=final.v` | met |
 | sign-off command, bwt_pass | SIGNOFF PASS | OPEN: 26 checks pass; routing open (one marker) | 3c51ee4, `signoff run --record` (`runs/fourth_pass.rst`) | open |
 | sign-off command, bwt_frame | SIGNOFF PASS | OPEN: 25 checks pass; power and ir stop on the misstated macro limit (pending) | 663af12 databases, run again at 1355846, `signoff run --record` (`runs/fifth_pass.rst`) | open |
-| sign-off command, bwt_top | SIGNOFF PASS | OPEN: 28 checks pass, hold +2.8 ps at FF, 0 DRC markers on the deck's windows, no slew over its limit; levels open (the partitions' runs are OPEN) | 7506375, `signoff run --record` (`runs/fifth_pass.rst`) | open on the partitions |
-| static IR drop, top | at most 2.5% | 2.24% (worst rail, estimate) | 7506375, `signoff run --record` | met |
+| sign-off command, bwt_top | SIGNOFF PASS | OPEN: 28 checks pass, setup 0.0 ps, hold +1.2 ps at FF, 0 DRC markers on 364 of the deck's 1,820 windows, no slew over its limit; levels open (the partitions' runs are OPEN) | 5ad61c1, `signoff run --record` (`runs/sixth_pass.rst`) | open on the partitions |
+| static IR drop, top | at most 2.5% | 2.24% (worst rail, estimate) | 5ad61c1, `signoff run --record` | met |
 
 The RTL is frozen at commit 36f91ef. Any later RTL change needs a reason
 from a report, a review or a failing test. One change was made since, in
