@@ -58,6 +58,7 @@ MACROS          = $(SRAMS)
 MACRO_LIB_FILES = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 MACRO_FAST_LIB_FILES    = $(MACRO_LIB_FILES)
 MACRO_TYPICAL_LIB_FILES = $(MACRO_LIB_FILES)
+MACRO_FAST_EARLY_LIB_FILES = $(MACRO_FAST_LIB_FILES)
 SYNTH_MACRO_LIB_FILES := $(foreach macro,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 TECH_LEF       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEF_FILES   := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -76,7 +77,7 @@ export FLOW_HOME PLATFORM_DIR THREADS LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES
 export ABC_SCRIPT ABC_CLOCK_PS ABC_LOAD_FF ABC_DRIVER_CELL TIEHI_CELL_AND_PORT
 export TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS TAP_CELL_NAME TECH_LEF SC_LEF_FILES
 export MACRO_LEF_FILES RTL_FILES PRIMARY_VT SYNTH_MACRO_LIB_FILES MACRO_FAST_LIB_FILES
-export MACRO_TYPICAL_LIB_FILES
+export MACRO_TYPICAL_LIB_FILES MACRO_FAST_EARLY_LIB_FILES
 
 # An input list holds the hash of every input file and the settings of a
 # stage. It is rewritten only when that content changes, so a stage is redone
@@ -221,17 +222,20 @@ ECO_RETRIES      ?= 3
 ECO_EDIT_TCL     ?=
 export ECO_EDIT_TCL
 
-ECO_INPUT_FILES = flow/common/setup.tcl $(ECO_TCL) $(ECO_EDIT_TCL) $(ECO_BUDGET_FILE) flow/common/extract.tcl flow/common/clock_procs.tcl $(FUNC_SDC) $(POST_CTS_LIBS)
-ECO_SETTINGS    = $(ECO_HOLD_MARGIN) $(ECO_MOVES) $(DROUTE_END_ITER) $(ECO_REROUTE_PINS) $(ECO_RETRIES) $(ECO_HOLD_CELLS) $(ECO_NEIGHBOUR_NETS) $(ECO_CLOCK_SINK_SLEW) $(ECO_RESIZE)
+# The ECO's corners; a level may add fast_early (see flow/common/setup.tcl).
+ECO_CORNERS     ?= slow fast
+ECO_INPUT_FILES = flow/common/setup.tcl $(ECO_TCL) $(ECO_EDIT_TCL) $(ECO_BUDGET_FILE) flow/common/extract.tcl flow/common/clock_procs.tcl $(FUNC_SDC) $(POST_CTS_LIBS) \
+                  $(if $(filter fast_early,$(ECO_CORNERS)),$(MACRO_FAST_EARLY_LIB_FILES))
+ECO_SETTINGS    = $(ECO_CORNERS) $(ECO_HOLD_MARGIN) $(ECO_MOVES) $(DROUTE_END_ITER) $(ECO_REROUTE_PINS) $(ECO_RETRIES) $(ECO_HOLD_CELLS) $(ECO_NEIGHBOUR_NETS) $(ECO_CLOCK_SINK_SLEW) $(ECO_RESIZE)
 
 # Arguments: round, stage name
 define eco_run
 	@echo "[$(LEVEL)] $(2)"
-	@pins='$(ECO_REROUTE_PINS)'; attempt=0; \
+	@pins='$(ECO_REROUTE_PINS) $(if $(filter 2,$(1)),$(ECO_FIX_REROUTE_PINS))'; attempt=0; \
 	while :; do \
 	  start=$$(date +%s); \
 	  if ECO_ROUND=$(1) ECO_HOLD_MARGIN=$(if $(filter 2,$(1)),$(ECO_FIX_HOLD_MARGIN),$(ECO_HOLD_MARGIN)) \
-	     ECO_REROUTE_PINS="$$pins" $(POST_CTS_ENV) $(RUN_OPENROAD) $(ECO_TCL) > $(LOG_DIR)/$(2).log 2>&1; then \
+	     ECO_REROUTE_PINS="$$pins" $(POST_CTS_ENV) STAGE_CORNERS="$(ECO_CORNERS)" $(RUN_OPENROAD) $(ECO_TCL) > $(LOG_DIR)/$(2).log 2>&1; then \
 	    echo "$(2) $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/times.txt; break; \
 	  fi; \
 	  attempt=$$((attempt + 1)); \
@@ -252,17 +256,35 @@ $(LEVEL_DIR)/eco.odb: $(LEVEL_DIR)/eco.inputs
 	$(call eco_run,1,eco)
 
 # A second ECO round on the first one's routed result, for the misses that
-# its routing left (ECO_FIX = 1), with a hold margin of its own in ps.
+# its routing left (ECO_FIX = 1), with a hold margin of its own in ps, and
+# pins whose nets it routes afresh from the start, which a level can preset
+# for this round alone.
 ECO_FIX            ?= 0
 ECO_FIX_HOLD_MARGIN ?= 2
-FINAL_INPUT        := $(if $(filter 1,$(ECO_FIX)),eco_fix,eco)
+ECO_FIX_REROUTE_PINS ?=
+ECO_OUTPUT         := $(if $(filter 1,$(ECO_FIX)),eco_fix,eco)
+
+# A last routing stage on the ECO's result, for markers between a wire and
+# the pin of an unread macro output, which the ECO's routing leaves in place
+# (ROUTE_FIX = 1; see flow/common/route_fix.tcl). The pins are obstructed
+# this far beyond their shape, in um, while the marker nets route again.
+ROUTE_FIX          ?= 0
+ROUTE_FIX_GROW     ?= 0.05
+FINAL_INPUT        := $(if $(filter 1,$(ROUTE_FIX)),route_fix,$(ECO_OUTPUT))
 export FINAL_INPUT
 
 $(LEVEL_DIR)/eco_fix.inputs: $(LEVEL_DIR)/eco.odb FORCE
-	$(call input_list,$< $(ECO_INPUT_FILES),$(ECO_SETTINGS) $(ECO_FIX_HOLD_MARGIN))
+	$(call input_list,$< $(ECO_INPUT_FILES),$(ECO_SETTINGS) $(ECO_FIX_HOLD_MARGIN) $(ECO_FIX_REROUTE_PINS))
 
 $(LEVEL_DIR)/eco_fix.odb: $(LEVEL_DIR)/eco_fix.inputs
 	$(call eco_run,2,eco_fix)
+
+$(LEVEL_DIR)/route_fix.inputs: $(LEVEL_DIR)/$(ECO_OUTPUT).odb FORCE
+	$(call input_list,$< $(LEVEL_DIR)/reports/$(ECO_OUTPUT)_route_drc.rpt flow/common/setup.tcl flow/common/route_fix.tcl flow/common/extract.tcl,$(DROUTE_END_ITER) $(ROUTE_FIX_GROW))
+
+$(LEVEL_DIR)/route_fix.odb: $(LEVEL_DIR)/route_fix.inputs
+	$(call run_logged,route_fix,ROUTE_FIX_INPUT=$(ECO_OUTPUT) ROUTE_FIX_GROW=$(ROUTE_FIX_GROW) $(RUN_OPENROAD) flow/common/route_fix.tcl)
+	@grep "^route_fix: .* markers before" $(LOG_DIR)/route_fix.log
 
 $(LEVEL_DIR)/final.inputs: $(LEVEL_DIR)/$(FINAL_INPUT).odb FORCE
 	$(call input_list,$< flow/common/setup.tcl flow/common/finish.tcl flow/common/clock_procs.tcl $(FUNC_SDC) $(POST_CTS_LIBS),)
@@ -296,6 +318,10 @@ $(LEVEL_DIR)/$(LEVEL).lef: $(LEVEL_DIR)/views.inputs
 	$(call run_logged,views_typical,STAGE_CORNERS=typical SDC_MODEL_VIEW=1 $(RUN_OPENROAD) flow/common/views.tcl)
 	$(call run_logged,views_fast,STAGE_CORNERS=fast SDC_MODEL_VIEW=1 $(RUN_OPENROAD) flow/common/views.tcl)
 
+# The fast view with coupling at its early bound, for a top's ECO
+$(LEVEL_DIR)/$(LEVEL)_fast_early.lib: $(LEVEL_DIR)/views.inputs
+	$(call run_logged,views_fast_early,STAGE_CORNERS=fast VIEW_EARLY=1 SDC_MODEL_VIEW=1 $(RUN_OPENROAD) flow/common/views.tcl)
+
 # The layout picture needs no display.
 IMAGE_RESOLUTION ?= 0.15
 
@@ -320,7 +346,7 @@ check_floorplan: $(LEVEL_DIR)/$(CHECK_STAGE).odb
 script:
 	$(RUN_OPENROAD) $(SCRIPT)
 
-.PHONY: synth floorplan global_place place abstract image cts grt route eco eco_fix final gds views
+.PHONY: synth floorplan global_place place abstract image cts grt route eco eco_fix route_fix final gds views
 image: $(LEVEL_DIR)/$(IMAGE_STAGE).png
 synth: $(LEVEL_DIR)/synth.v
 floorplan: $(LEVEL_DIR)/floorplan.odb
@@ -332,9 +358,10 @@ grt: $(LEVEL_DIR)/grt.odb
 route: $(LEVEL_DIR)/route.odb
 eco: $(LEVEL_DIR)/eco.odb
 eco_fix: $(LEVEL_DIR)/eco_fix.odb
+route_fix: $(LEVEL_DIR)/route_fix.odb
 final: $(LEVEL_DIR)/final.odb
 gds: $(LEVEL_DIR)/final.gds
-views: $(LEVEL_DIR)/$(LEVEL).lef
+views: $(LEVEL_DIR)/$(LEVEL).lef $(LEVEL_DIR)/$(LEVEL)_fast_early.lib
 
 endif
 

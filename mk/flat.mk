@@ -11,13 +11,18 @@ SRAM_LIB_FILES := $(SYNTH_MACRO_LIB_FILES)
 SRAM_LEF_FILES := $(foreach macro,$(SRAMS),$(PLATFORM_DIR)/lef/$(macro).lef)
 RUN_STA         = $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit
 
-FLAT_SPEF_DIR   = $(FLAT_DIR)/spef
+# FLAT_COUPLING = early leaves every coupling capacitor out, in the
+# partitions' copies and in the top's read (-coupling_reduction_factor 0):
+# the early bound for hold, where a neighbour switches the same way. The
+# default grounds it at a factor of 1, as each level and sign-off do.
+FLAT_COUPLING  ?= grounded
+FLAT_SPEF_DIR   = $(FLAT_DIR)/spef$(if $(filter early,$(FLAT_COUPLING)),_early)
 FLAT_PARTITIONS = bwt_pass bwt_frame
 FLAT_SPEFS      = $(foreach partition,$(FLAT_PARTITIONS),$(FLAT_SPEF_DIR)/$(partition).spef)
 
 .SECONDARY: $(FLAT_SPEFS:.spef=.inputs)
 
-export FLAT_BUILD SRAM_LIB_FILES SRAM_LEF_FILES CLOCK_DIR FLAT_SPEF_DIR
+export FLAT_BUILD SRAM_LIB_FILES SRAM_LEF_FILES CLOCK_DIR FLAT_SPEF_DIR FLAT_COUPLING
 
 # ----------------------------------------------------------------------------
 # Partition SPEFs for the flat sessions
@@ -26,10 +31,10 @@ export FLAT_BUILD SRAM_LIB_FILES SRAM_LEF_FILES CLOCK_DIR FLAT_SPEF_DIR
 # (scripts/flat_spef.py), written again when the source or the script
 # changes in content.
 $(FLAT_SPEF_DIR)/%.inputs: FORCE
-	$(call input_list,$(FLAT_BUILD)/$*/final.spef scripts/flat_spef.py,)
+	$(call input_list,$(FLAT_BUILD)/$*/final.spef scripts/flat_spef.py,$(FLAT_COUPLING))
 
 $(FLAT_SPEF_DIR)/%.spef: $(FLAT_SPEF_DIR)/%.inputs
-	$(PYTHON) scripts/flat_spef.py $(FLAT_BUILD)/$*/final.spef $@
+	$(PYTHON) scripts/flat_spef.py $(if $(filter early,$(FLAT_COUPLING)),--early) $(FLAT_BUILD)/$*/final.spef $@
 
 # The tool's warnings stay in the log, and the script's own lines are shown.
 # Arguments: log file, command
@@ -70,7 +75,7 @@ clock-targets: $(if $(LEVEL),,$(FLAT_SPEFS)) | $(LIB_FILES) $(FAST_LIB_FILES)
 MODE           ?= func
 FLAT_CORNER     = $(if $(filter fast BC,$(CORNER)),fast,slow)
 FLAT_LIMITS    ?=
-FLAT_RUN        = $(MODE)_$(FLAT_CORNER)$(if $(FLAT_LIMITS),_$(basename $(notdir $(FLAT_LIMITS))))
+FLAT_RUN        = $(MODE)_$(FLAT_CORNER)$(if $(filter early,$(FLAT_COUPLING)),_early)$(if $(FLAT_LIMITS),_$(basename $(notdir $(FLAT_LIMITS))))
 
 .PHONY: flat-timing flat-timing-all
 flat-timing: $(FLAT_SPEFS) | $(LIB_FILES) $(FAST_LIB_FILES)
@@ -116,7 +121,8 @@ flat-timing-cases:
 	@grep -q "^flat-timing: FAIL 1 cells are not linked" $(FLAT_CASE_DIR)/unlinked/timing_func_slow.log
 	@echo "flat-timing-cases: the tight budget and the unlinked flop fail, as they must"
 
-# The SPEF conversion: the good case must give the expected file, the bad
+# The SPEF conversion: the good case must give the expected file, grounded
+# and left out (--early), the bad
 # case (a coupling capacitor with no node on the net that lists it) must
 # fail. It needs no build, so CI runs it.
 .PHONY: flat-spef-cases
@@ -124,6 +130,8 @@ flat-spef-cases:
 	@mkdir -p $(FLAT_CASE_DIR)
 	@$(PYTHON) scripts/flat_spef.py tests/cases/flat_spef_good.spef $(FLAT_CASE_DIR)/flat_spef_good.spef
 	@cmp tests/cases/flat_spef_good.expected.spef $(FLAT_CASE_DIR)/flat_spef_good.spef
+	@$(PYTHON) scripts/flat_spef.py --early tests/cases/flat_spef_good.spef $(FLAT_CASE_DIR)/flat_spef_good_early.spef
+	@cmp tests/cases/flat_spef_good.early.expected.spef $(FLAT_CASE_DIR)/flat_spef_good_early.spef
 	@! $(PYTHON) scripts/flat_spef.py tests/cases/flat_spef_bad.spef $(FLAT_CASE_DIR)/flat_spef_bad.spef 2> $(FLAT_CASE_DIR)/flat_spef_bad.log
 	@grep -q "^flat_spef: FAIL .*coupling capacitor with 0 nodes on net" $(FLAT_CASE_DIR)/flat_spef_bad.log
 	@test ! -e $(FLAT_CASE_DIR)/flat_spef_bad.spef

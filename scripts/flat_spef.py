@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # flat_spef.py: a partition's SPEF for the flat sessions, coupling grounded
 # ----------------------------------------------------------------------------
-#   python3 scripts/flat_spef.py IN.spef OUT.spef
+#   python3 scripts/flat_spef.py [--early] IN.spef OUT.spef
 #
 # OpenSTA grounds every coupling capacitor on the node of the net that lists
 # it, at a factor of 1, when it reads a SPEF alone, which is how each level
@@ -12,6 +12,10 @@
 # as the ground capacitor that the single read makes of it, so that the flat
 # sessions time the partition's wires as the partition does. Every other
 # line is copied unchanged.
+#
+# With --early each coupling capacitor is left out instead, its early bound
+# for hold (a neighbour switching the same way, a factor of 0), for a flat
+# session that reads the top's SPEF with -coupling_reduction_factor 0 too.
 #
 # A line that cannot be read, a coupling capacitor with no node or two nodes
 # on the net that lists it, or a file without nets stops the script with an
@@ -29,7 +33,7 @@ def fail(message):
     raise Unreadable(message)
 
 
-def convert(source, target):
+def convert(source, target, early=False):
     counts = {"nets": 0, "coupling": 0, "ground": 0}
     section = None
     net = None
@@ -72,7 +76,7 @@ def convert(source, target):
                     if len(own) != 1:
                         fail(f"{source}:{number}: coupling capacitor with "
                              f"{len(own)} nodes on net {net}: '{line.rstrip()}'")
-                    line = f"{index} {own[0]} {value}\n"
+                    line = "" if early else f"{index} {own[0]} {value}\n"
                     counts["coupling"] += 1
                 else:
                     fail(f"{source}:{number}: cannot read '{line.rstrip()}'")
@@ -83,19 +87,23 @@ def convert(source, target):
         fail(f"{source} holds no nets")
     os.replace(temporary, target)
     print(f"flat_spef: {source}: {counts['nets']} nets, {counts['coupling']} "
-          f"coupling capacitors grounded, {counts['ground']} ground capacitors "
-          f"kept, written to {target}")
+          f"coupling capacitors {'left out' if early else 'grounded'}, "
+          f"{counts['ground']} ground capacitors kept, written to {target}")
 
 
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: flat_spef.py IN.spef OUT.spef")
-    if not os.path.isfile(sys.argv[1]):
-        fail(f"{sys.argv[1]} does not exist")
+    arguments = sys.argv[1:]
+    early = arguments[:1] == ["--early"]
+    if early:
+        arguments = arguments[1:]
+    if len(arguments) != 2:
+        fail("usage: flat_spef.py [--early] IN.spef OUT.spef")
+    if not os.path.isfile(arguments[0]):
+        fail(f"{arguments[0]} does not exist")
     try:
-        convert(sys.argv[1], sys.argv[2])
+        convert(arguments[0], arguments[1], early)
     finally:
-        temporary = f"{sys.argv[2]}.{os.getpid()}.part"
+        temporary = f"{arguments[1]}.{os.getpid()}.part"
         if os.path.exists(temporary):
             os.remove(temporary)
 

@@ -108,7 +108,14 @@ if {![dict size $partitions]} {
 # SPEFs are read as scripts/flat_spef.py writes them, with the coupling
 # capacitors grounded as a partition's own read grounds them, since the read
 # with -path drops those at the ports.
-read_spef $build/bwt_top/final.spef
+# With FLAT_COUPLING = early the partitions' copies have no coupling
+# capacitors and the top's are left out too: the early bound for hold.
+set early [expr {[info exists ::env(FLAT_COUPLING)] && $::env(FLAT_COUPLING) eq "early"}]
+if {$early} {
+  read_spef -coupling_reduction_factor 0 $build/bwt_top/final.spef
+} else {
+  read_spef $build/bwt_top/final.spef
+}
 dict for {instance ref} $partitions {
   read_spef -path $instance $::env(FLAT_SPEF_DIR)/$ref.spef
 }
@@ -117,7 +124,7 @@ puts "flat-timing: mode $mode, corner $corner"
 foreach name [concat bwt_top $partition_cells] {
   puts "flat-timing: read $build/$name/final.v and final.spef"
 }
-puts "flat-timing: partition SPEFs from $::env(FLAT_SPEF_DIR), coupling grounded"
+puts "flat-timing: partition SPEFs from $::env(FLAT_SPEF_DIR), coupling [expr {$early ? {left out (early bound) at every level} : {grounded}}]"
 puts "flat-timing: partitions [join [dict keys $partitions] {, }]"
 
 # ============================================================================

@@ -35,6 +35,7 @@ MACRO_LEF_FILES  = $(foreach partition,bwt_pass bwt_frame,$(BUILD)/$(partition)$
 MACRO_LIB_FILES  = $(foreach partition,bwt_pass bwt_frame,$(BUILD)/$(partition)$(VIEW_DIR)/$(partition)_slow.lib)
 MACRO_FAST_LIB_FILES    = $(if $(VIEW_DIR),$(MACRO_LIB_FILES),$(foreach partition,bwt_pass bwt_frame,$(BUILD)/$(partition)/$(partition)_fast.lib))
 MACRO_TYPICAL_LIB_FILES = $(if $(VIEW_DIR),$(MACRO_LIB_FILES),$(foreach partition,bwt_pass bwt_frame,$(BUILD)/$(partition)/$(partition)_typical.lib))
+MACRO_FAST_EARLY_LIB_FILES = $(if $(VIEW_DIR),$(MACRO_LIB_FILES),$(foreach partition,bwt_pass bwt_frame,$(BUILD)/$(partition)/$(partition)_fast_early.lib))
 PARTITION_VIEWS  = $(MACRO_LEF_FILES) $(MACRO_LIB_FILES)
 PLACE_VIEWS      = $(MACRO_LIB_FILES)
 PARTITION_GDS    = $(foreach partition,bwt_pass bwt_frame,$(BUILD)/$(partition)/final.gds)
@@ -67,11 +68,22 @@ ECO_CLOCK_SINK_SLEW = 50
 # off that path on the routed top.
 ECO_RESIZE       = _14708_ AND5x2_ASAP7_75t_R
 # Partition output pins whose side at the top takes less than their hold
-# budget in that flat timing (35: 34 in func at FF, the two at SS among
-# them, and one more in shift at SS): their loads get delay cells. The file
-# is written by scripts/budget_list.py (make budget-list).
+# budget plus 2 ps in flat timing get delay cells ahead of their loads. The
+# file is written by scripts/budget_list.py (make budget-list): 35 pins from
+# the fifth pass (7506375), short of the bound itself, and ten more from the
+# sixth (5ad61c1), within 2 ps of it or, one, 0.1 ps short.
 ECO_BUDGET_FILE  = flow/bwt_top/eco_budget.txt
 # A second round mends what the first round's routing left: on the fourth
 # pass's top, two inverters into u_pass0 over the slew limit and two
 # ingest-buffer shift paths at -2.9 and -0.7 ps of hold at FF.
 ECO_FIX          = 1
+# Both rounds also repair hold at fast_early, the fast corner with the
+# partitions' views written with coupling at its early bound. On the sixth
+# pass's top (5ad61c1) those views read 36 hold misses at FF, worst -15.3 ps,
+# all link-station flops behind the pass's output wires of up to 91 um,
+# which grounded coupling hides. The top's own nets keep coupling grounded.
+ECO_CORNERS      = slow fast fast_early
+# Round 2 of the fifth and sixth passes stopped with DRT-1231 on this flop's
+# D pin, which it had not touched, and was clean on the retry with its net
+# rerouted (26 minutes each time); the round routes it afresh from the start.
+ECO_FIX_REROUTE_PINS = u_ingest_buffer.g_ring\[0\].entry\[46\]$$_DFF_P_/D

@@ -76,9 +76,11 @@ foreach item $trim_pins arrival [trim_pin_arrivals] {
 # tree, takes the size whose routed arrival at its flops lies nearest the
 # mean of its branch's gated flops at SS and at FF alike. The branch means
 # stay where they are.
-proc gate_of_sink {iterm} {
-  set guard 0
-  while {[incr guard] < 40} {
+# The first driver above an input pin, through the A pins of the buffers
+# and inverters on the way, for which the test command returns 1; NULL if
+# the walk ends first.
+proc clock_driver_above {iterm test} {
+  for {set guard 1} {$guard < 40} {incr guard} {
     set driver NULL
     foreach other [[$iterm getNet] getITerms] {
       if {[$other isOutputSignal]} {
@@ -88,7 +90,7 @@ proc gate_of_sink {iterm} {
     if {$driver eq "NULL"} {
       return NULL
     }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
+    if {[{*}$test $driver]} {
       return $driver
     }
     set iterm [$driver findITerm A]
@@ -99,28 +101,22 @@ proc gate_of_sink {iterm} {
   return NULL
 }
 
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc is_branch_gate_buffer {inst} {
+  return [string match clock_branch_gates_* [$inst getName]]
+}
+
+proc gate_of_sink {iterm} {
+  return [clock_driver_above $iterm is_clock_gate]
+}
+
+# The name of the branch buffer that feeds a gate, or "" if none does.
 proc gate_branch {gate} {
-  set iterm [$gate findITerm CLK]
-  set guard 0
-  while {[incr guard] < 40} {
-    set driver NULL
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    if {[string match clock_branch_gates_* [$driver getName]]} {
-      return [$driver getName]
-    }
-    set iterm [$driver findITerm A]
-    if {$iterm eq "NULL"} {
-      return ""
-    }
-  }
-  return ""
+  set driver [clock_driver_above [$gate findITerm CLK] is_branch_gate_buffer]
+  return [expr {$driver eq "NULL" ? "" : [$driver getName]}]
 }
 
 # Mean arrival of each gate's flops at SS and FF, in ps

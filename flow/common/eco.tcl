@@ -1,6 +1,19 @@
 # ----------------------------------------------------------------------------
 # eco.tcl: repairs and threshold-voltage ECO on the routed database
 # ----------------------------------------------------------------------------
+# A level's ECO may time a third corner, fast_early (ECO_CORNERS): the fast
+# cells with the partitions' fast views written with coupling at its early
+# bound (VIEW_EARLY in flow/common/views.tcl), so that hold is repaired
+# against it too. setup.tcl, an input of every stage from the floorplan on,
+# has the libraries of slow, fast and typical alone; the ECO adds this
+# corner's to its table as setup.tcl writes it.
+proc add_fast_early_libs {args} {
+  trace remove variable ::corner_libs write add_fast_early_libs
+  dict set ::corner_libs fast_early [concat $::env(FAST_LIB_FILES) $::env(MACRO_FAST_EARLY_LIB_FILES)]
+}
+if {"fast_early" in $::env(STAGE_CORNERS)} {
+  trace add variable ::corner_libs write add_fast_early_libs
+}
 source flow/common/setup.tcl
 source flow/common/clock_procs.tcl
 
@@ -25,7 +38,7 @@ set reports $level_dir/reports
 # corner's wires.
 proc extract {stage} {
   global level_dir stage_corners
-  exec env EXTRACT_STAGE=$stage openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+  exec env EXTRACT_STAGE=$stage STAGE_CORNERS=[lsearch -all -inline -not $stage_corners fast_early] openroad -no_init -no_splash -exit -threads $::env(THREADS) \
     flow/common/extract.tcl >& $level_dir/logs/extract_$stage.log
   foreach corner $stage_corners {
     read_spef -corner $corner $level_dir/$stage.spef
