@@ -29,3 +29,10 @@ PIN_LAYERS_V     = M5
 PLACE_DENSITY    = 0.60
 IMAGE_RESOLUTION = 0.2
 
+
+# Routing
+# The route stage and the ECO left one M4 end-of-line keep-out marker
+# between the wire of u_order.g_group[1].g_bank[3].u_ram.read_data[35] and
+# the pin of read_data[31], an output of that SRAM that nothing reads, in
+# every attempt (see flow/common/route_fix.tcl).
+ROUTE_FIX        = 1

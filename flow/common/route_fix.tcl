@@ -20,6 +20,8 @@ set input   $::env(ROUTE_FIX_INPUT)
 set grow    $::env(ROUTE_FIX_GROW)
 set reports $level_dir/reports
 read_db $level_dir/$input.odb
+# The constraints set the routing layers, as in the route and ECO stages.
+read_constraints
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set margin [expr {round($grow * $units)}]
@@ -33,13 +35,13 @@ proc read_markers {path} {
   set text [read $channel]
   close $channel
   set markers {}
-  foreach {all nets layer} [regexp -all -inline -line \
-      {srcs:((?: net:\S+)+)[^\n]*\n\s*bbox = \([^)]*\) - \([^)]*\) on Layer (\S+)} $text] {
+  foreach {all sources layer} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \([^)]*\) - \([^)]*\) on Layer (\S+)} $text] {
     set names {}
-    foreach {all name} [regexp -all -inline {net:(\S+)} $nets] {
+    foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
       lappend names $name
     }
-    lappend markers [list $layer $names]
+    lappend markers [list $layer $names [string match *obstruction:* $sources]]
   }
   set count [regexp -all {violation type:} $text]
   if {$count != [llength $markers]} {
@@ -122,12 +124,23 @@ detailed_route \
 foreach box $obstructions {
   odb::dbObstruction_destroy $box
 }
-set left [llength [read_markers $reports/route_fix_route_drc.rpt]]
-puts "route_fix: [llength $markers] markers before, $left after"
+# The routed database is kept under a name of its own until the markers are
+# judged. A marker against one of the obstructions goes with them.
+write_db $level_dir/route_fix_unjudged.odb
+set left 0
+set against 0
+foreach marker [read_markers $reports/route_fix_route_drc.rpt] {
+  if {[lindex $marker 2]} {
+    incr against
+  } else {
+    incr left
+  }
+}
+puts "route_fix: [llength $markers] markers before, $left after, and $against against the obstructions, which are gone"
 if {$left > [llength $markers]} {
   error "route_fix: the route left $left markers, more than the [llength $markers] it started from"
 }
-write_db $level_dir/route_fix.odb
+file rename -force $level_dir/route_fix_unjudged.odb $level_dir/route_fix.odb
 
 # The finish stage reads the stage's parasitics for its slew swaps, in a
 # process of its own as in the ECO.

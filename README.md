@@ -99,11 +99,11 @@ sign-off and is needed to judge every level.
 | `make ci` | the CI checks: lock, design, bench, coverage and mutants of every level, the pass flow through global placement, early sign-off of every level, the floorplan check, the model and the bad-input cases of the flat scripts (this is the test command) |
 | `make model` | the reference model against a direct sort on the project's cases, and the cycle model |
 | `make synth` / `make place` | synthesis and placement of every level, into `build/` |
-| `make views-bwt_pass`, `make gds-bwt_top` and the like | a level through the clock tree, routing, the ECO (repairs with incremental routing, then threshold-voltage swaps; a second round `eco_fix` where the level sets `ECO_FIX`), fill, GDS and its timing views |
+| `make views-bwt_pass`, `make gds-bwt_top` and the like | a level through the clock tree, routing, the ECO (repairs with incremental routing, then threshold-voltage swaps; a second round `eco_fix` where the level sets `ECO_FIX`; at the top also hold at `fast_early`, the partitions' fast views with coupling at its early bound), a `route_fix` stage where the level sets `ROUTE_FIX` (markers at unread macro pins), fill, GDS and its timing views (slow, typical, fast and fast_early) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then `clock-targets`, `flat-timing-all`, `reset-sim` and `scan-sim-all` |
 | `make coverage` | the sign-off coverage check of every level |
-| `make clock-targets`, `make flat-timing-all` | the clock targets and flat timing across the routed levels; the partitions' SPEFs are read as `scripts/flat_spef.py` writes them, with coupling grounded |
-| `make budget-list` | the partition pins short of their hold budget in the four flat runs, added to `flow/bwt_top/eco_budget.txt`, which the top's ECO reads |
+| `make clock-targets`, `make flat-timing-all` | the clock targets and flat timing across the routed levels; the partitions' SPEFs are read as `scripts/flat_spef.py` writes them, with coupling grounded; `make flat-timing MODE=func CORNER=fast FLAT_COUPLING=early` leaves every coupling capacitor out (its early bound for hold) |
+| `make budget-list` | the partition pins short of their hold budget plus 2 ps in the four flat runs, added to `flow/bwt_top/eco_budget.txt`, which the top's ECO reads |
 | `make flat-spef-cases budget-list-cases` | the good and bad cases of those two scripts (in CI) |
 
 `.ci/run` installs what CI needs and runs `make ci`.
