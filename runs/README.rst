@@ -34,6 +34,7 @@ T-4     bwt_top    route      8841b4d   0.0          0         +4.1         0   
 P-5     bwt_pass   route      3c51ee4   +4.7         0         +6.1         0         1      33,705       4,567
 T-5     bwt_top    route      7506375   0.0          0         +2.8         0         0      16,562       2,981
 T-6     bwt_top    route      5ad61c1   0.0          0         +1.2         0         0      16,601       2,984
+T-7     bwt_top    route      36d9d07   0.0          0         +2.1         0         0      16,695       2,991
 ======  =========  =========  ========  ===========  ========  ===========  ========  =====  ===========  ===============
 
 P-1 is the first placement, timed again with scan_en and test_mode held at 0
@@ -57,6 +58,11 @@ bwt_top    13     10         178           104    \-
 
 The records are these:
 
+* ``seventh_pass.rst``: hold with coupling at its early bound (the
+  partitions' fast_early views, a third corner in the top's ECO, flat timing
+  at that bound), the budget pins within 2 ps, the round-2 preset pin, the
+  pass's ``route_fix`` stage for its routing marker, and the top's sign-off
+  run with the flat clock, timing, scan and reset figures,
 * ``sixth_pass.rst``: the flat sessions' read of the partitions' port
   parasitics (coupling grounded), the budget ECO on the top (delay cells on
   the partition pins short of their hold budget, one cell sized up), its

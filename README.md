@@ -38,7 +38,13 @@ the flat sessions dropped the coupling capacitance of the partitions' port
 wires, which had made the one flat hold miss at FF, and took the partition
 pins still outside their budget into the top's ECO: flat hold now passes at
 both corners in both modes, and one partition pin stays 0.1 ps short of its
-hold budget at FF. The sign-off runs are
+hold budget at FF. The seventh pass (`runs/seventh_pass.rst`) gave each
+partition a fast view with coupling at its early bound and made it a third
+corner of the top's ECO, which now repairs hold behind the pass's long port
+wires against it; flat timing at that bound shows the worst early paths
+inside the partitions (SRAM write data), which their own repair must take.
+The top's sign-off again has only levels open, with hold +2.1 ps at FF.
+The sign-off runs are
 recorded in `runs/signoff.csv`. The RTL is frozen (below). `signoff/pending`
 lists every open check with its figure.
 
@@ -58,19 +64,19 @@ SRAM pins rest on the abstract SRAM views and are estimates.
 | clock skew within a partition, sign-off | 50 ps (specification 11.2) | pass 54.0 ps, frame 48.7 ps | 3c51ee4 / 663af12, same runs | missed by 4.0 ps for the pass (the locked limit of 80 ps passes) |
 | static IR drop, partitions | at most 0.5% | pass 0.49% (estimate: SRAM power from the stated macro figures); frame not computed (limit names a macro it lacks) | 3c51ee4, same run | met for the pass, open for the frame |
 | routing markers after the router | none | pass 1 (end-of-line keep-out at a g_bank[3] SRAM pin edge), frame 0, top 0 | 3c51ee4 (pass), 663af12 (frame), 5ad61c1 (top), flow `route`, `eco` and `eco_fix` stages | open for the pass |
-| partition clock pins, flat routed | 240 ps, matched within 10 ps | 238.8 to 242.2 ps (spread 3.4 ps) | 5ad61c1 top, `make clock-targets` at 062c0ed (`runs/sixth_pass.rst`) | met |
-| hold buffers | under 10% of cell area | pass 5.3%, frame 4.8%, top 9.0% (with the 35 budget cells) | 5ad61c1 top, same run | met |
-| flat timing, func, SS / FF | no violation | setup 0.0 ps (latch borrowing), hold +10.7 ps at SS and +1.2 ps at FF, +5.5 ps across partition boundaries; every partition pin within its budget at SS, one 0.1 ps short of its hold budget at FF (u_pass1/dn_ord_data[9]) | 5ad61c1 top, `make flat-timing-all` at 062c0ed (`runs/sixth_pass.rst`) | met at SS, open at FF (one budget pin) |
-| flat timing, shift, SS / FF | no violation | setup +317.3 / +566.7 ps, hold +23.5 / +5.4 ps, every partition pin within its budget; most flops have no capture edge in shift (`runs/flat_timing.rst`) | 5ad61c1 top, same run | open (capture edge) |
-| hold behind partition port wires with coupling at its early bound | no target (no check times crosstalk) | 36 endpoints below 0 at FF, worst -15.3 ps into pass1_up[191], on partition fast views written with coupling at 0 (`runs/sixth_pass.rst`, section 2.4) | 5ad61c1 top, scratch session | known weakness |
-| clock insertion delay, flat | at most 595 ps | 530.9 ps | 5ad61c1 top, `make clock-targets` | met |
-| clock skew across the hierarchy, flat | at most 100 ps | 69.4 ps (100.4 in the third pass) | 5ad61c1 top, same run | met |
-| SLVT share of cells | at most 25% | pass 7.9%, frame 10.5%, top 4.7% | 3c51ee4, 663af12 and 5ad61c1, flow reports | met |
-| four-state reset, scan shift | no unknown control output, every chain shifts | reset: pass on the RTL and on the top's final netlist; scan shift: pass on the final netlists of all three levels | 5ad61c1 (top), ca49b08 (partitions), `make reset-sim`, `make reset-sim-gates LEVEL=bwt_top`, `make scan-sim LEVEL=... NETLIST=final.v` | met |
+| partition clock pins, flat routed | 240 ps, matched within 10 ps | 238.8 to 242.3 ps (spread 3.5 ps) | 36d9d07 top, `make clock-targets` at d6ad1fd (`runs/seventh_pass.rst`) | met |
+| hold buffers | under 10% of cell area | pass 5.3%, frame 4.8%, top 9.2% (with the 45 budget cells) | 36d9d07 top, same run | met |
+| flat timing, func, SS / FF | no violation | setup 0.0 ps (latch borrowing), hold +9.4 ps at SS and +2.1 ps at FF, +7.9 ps across partition boundaries; every partition pin within its budget at SS, one under 0.05 ps short of its hold budget at FF (u_pass0/dn_blk_data[31], moved by the ECO's routing) | 36d9d07 top, `make flat-timing-all` at d6ad1fd (`runs/seventh_pass.rst`) | met at SS, open at FF (one budget pin) |
+| flat timing, shift, SS / FF | no violation | setup +317.2 / +566.5 ps, hold +22.4 / +5.1 ps, every partition pin within its budget; most flops have no capture edge in shift (`runs/flat_timing.rst`) | 36d9d07 top, same run | open (capture edge) |
+| hold with coupling at its early bound (factor 0), flat at FF | no target (no check times crosstalk) | the top's ECO now repairs hold against the partitions' early views (+2.1 ps there); flat with every level's coupling left out: func -16.6 ps inside each pass (write data into the block-store SRAM), -6.4 ps across a boundary (-14.3 before), 44 budget pins short; shift -8.2 ps inside the frame (`runs/seventh_pass.rst`, section 2) | 36d9d07 top, `make flat-timing FLAT_COUPLING=early` at d6ad1fd | known weakness (the partitions' own repair is next) |
+| clock insertion delay, flat | at most 595 ps | 530.9 ps | 36d9d07 top, `make clock-targets` | met |
+| clock skew across the hierarchy, flat | at most 100 ps | 69.4 ps (100.4 in the third pass) | 36d9d07 top, same run | met |
+| SLVT share of cells | at most 25% | pass 7.9%, frame 10.5%, top 4.6% | 3c51ee4, 663af12 and 36d9d07, flow reports | met |
+| four-state reset, scan shift | no unknown control output, every chain shifts | reset: pass on the RTL and on the top's final netlist; scan shift: pass on the final netlists of all three levels | 36d9d07 (top), ca49b08 (partitions), `make reset-sim`, `make reset-sim-gates LEVEL=bwt_top`, `make scan-sim LEVEL=... NETLIST=final.v` | met |
 | sign-off command, bwt_pass | SIGNOFF PASS | OPEN: 26 checks pass; routing open (one marker) | 3c51ee4, `signoff run --record` (`runs/fourth_pass.rst`) | open |
 | sign-off command, bwt_frame | SIGNOFF PASS | OPEN: 25 checks pass; power and ir stop on the misstated macro limit (pending) | 663af12 databases, run again at 1355846, `signoff run --record` (`runs/fifth_pass.rst`) | open |
-| sign-off command, bwt_top | SIGNOFF PASS | OPEN: 28 checks pass, setup 0.0 ps, hold +1.2 ps at FF, 0 DRC markers on 364 of the deck's 1,820 windows, no slew over its limit; levels open (the partitions' runs are OPEN) | 5ad61c1, `signoff run --record` (`runs/sixth_pass.rst`) | open on the partitions |
-| static IR drop, top | at most 2.5% | 2.24% (worst rail, estimate) | 5ad61c1, `signoff run --record` | met |
+| sign-off command, bwt_top | SIGNOFF PASS | OPEN: 28 checks pass, setup 0.0 ps, hold +2.1 ps at FF, 0 DRC markers on 364 of the deck's 1,820 windows, no slew over its limit; levels open (the partitions' runs are OPEN) | 36d9d07, `signoff run --record` (`runs/seventh_pass.rst`) | open on the partitions |
+| static IR drop, top | at most 2.5% | 2.24% (worst rail, estimate) | 36d9d07, `signoff run --record` | met |
 
 The RTL is frozen at commit 36f91ef. Any later RTL change needs a reason
 from a report, a review or a failing test. One change was made since, in
