@@ -34,6 +34,7 @@ T-4     bwt_top    route      8841b4d   0.0          0         +4.1         0   
 P-5     bwt_pass   route      3c51ee4   +4.7         0         +6.1         0         1      33,705       4,567
 T-5     bwt_top    route      7506375   0.0          0         +2.8         0         0      16,562       2,981
 T-6     bwt_top    route      5ad61c1   0.0          0         +1.2         0         0      16,601       2,984
+P-6     bwt_pass   route_fix  d6ad1fd   +4.6         0         +6.1         0         0      33,705       4,567
 T-7     bwt_top    route      36d9d07   0.0          0         +2.1         0         0      16,695       2,991
 ======  =========  =========  ========  ===========  ========  ===========  ========  =====  ===========  ===============
 

@@ -35,13 +35,13 @@ bwt_pass,core_area_um2,17258.8
 bwt_pass,die_area_um2,17449.3
 bwt_pass,excepted_endpoints,0
 bwt_pass,exceptions,4
-bwt_pass,hold_slack_ns,0.006132
+bwt_pass,hold_slack_ns,0.00609
 bwt_pass,period_ns,0.8888
-bwt_pass,power_mw,87.6378
-bwt_pass,setup_slack_ns,0.004654
+bwt_pass,power_mw,87.6375
+bwt_pass,setup_slack_ns,0.004636
 bwt_pass,synth_cells,30279
 bwt_pass,timed_endpoints,21618
-bwt_pass,wire_length_um,244702
+bwt_pass,wire_length_um,244686
 bwt_top,bench_adversarial_cycles_alternating,1250
 bwt_top,bench_adversarial_cycles_byte_cycle,1244
 bwt_top,bench_adversarial_cycles_counters,1250

@@ -14,7 +14,7 @@ registers in `doc/interface.rst`.
 
 ## Status
 
-The design is not signed off. Every level has been taken from placement
+The design is not signed off; of its levels the pass partition is. Every level has been taken from placement
 through clock trees, routing and fill to GDS, and the second pass
 (`runs/second_pass.rst`) did so again with new grids, a new top clock tree
 and a threshold-voltage ECO. The third pass (`runs/third_pass.rst`) added
@@ -43,7 +43,11 @@ partition a fast view with coupling at its early bound and made it a third
 corner of the top's ECO, which now repairs hold behind the pass's long port
 wires against it; flat timing at that bound shows the worst early paths
 inside the partitions (SRAM write data), which their own repair must take.
-The top's sign-off again has only levels open, with hold +2.1 ps at FF.
+The top's sign-off again has only levels open, with hold +2.1 ps at FF. A
+`route_fix` stage took the pass's last routing marker, and the pass's
+sign-off now passes (SIGNOFF PASS at d6ad1fd); the top was not yet rebuilt
+on that pass, whose Liberty views moved by up to 0.76 ps, though flat
+timing with it under the top reads the same figures.
 The sign-off runs are
 recorded in `runs/signoff.csv`. The RTL is frozen (below). `signoff/pending`
 lists every open check with its figure.
@@ -59,11 +63,11 @@ SRAM pins rest on the abstract SRAM views and are estimates.
 | worst single period in the workload | no limit | 1,363 (205-byte gradient, as the model predicts) | 36f91ef, same run | known weakness |
 | code coverage, lines / branches | at least 90% / 90% | top 100% / 99.8%, pass and frame 100% / 100% | 3a833af, `--only coverage` (`runs/coverage.rst`) | met |
 | mutants caught, all | 85% (26 of 30) | frame 30, top 26, pass 27 (25 with the top's bench alone, which is what counts at a release) | adb46b6, `--only mutants` (`runs/mutants.rst`) | met, open for a release |
-| routed setup slack at SS, bwt_pass / bwt_frame | at least 0 | +4.7 ps / +1.3 ps (estimate at the SRAM pins) | 3c51ee4 / 663af12, `signoff run --record` | met |
-| routed hold slack at FF, bwt_pass / bwt_frame | at least 0 | +6.1 ps / +5.5 ps (estimate) | 3c51ee4 / 663af12, same runs | met |
-| clock skew within a partition, sign-off | 50 ps (specification 11.2) | pass 54.0 ps, frame 48.7 ps | 3c51ee4 / 663af12, same runs | missed by 4.0 ps for the pass (the locked limit of 80 ps passes) |
-| static IR drop, partitions | at most 0.5% | pass 0.49% (estimate: SRAM power from the stated macro figures); frame not computed (limit names a macro it lacks) | 3c51ee4, same run | met for the pass, open for the frame |
-| routing markers after the router | none | pass 1 (end-of-line keep-out at a g_bank[3] SRAM pin edge), frame 0, top 0 | 3c51ee4 (pass), 663af12 (frame), 5ad61c1 (top), flow `route`, `eco` and `eco_fix` stages | open for the pass |
+| routed setup slack at SS, bwt_pass / bwt_frame | at least 0 | +4.6 ps / +1.3 ps (estimate at the SRAM pins) | d6ad1fd / 663af12, `signoff run --record` | met |
+| routed hold slack at FF, bwt_pass / bwt_frame | at least 0 | +6.1 ps / +5.5 ps (estimate) | d6ad1fd / 663af12, same runs | met |
+| clock skew within a partition, sign-off | 50 ps (specification 11.2) | pass 53.9 ps, frame 48.7 ps | d6ad1fd / 663af12, same runs | missed by 3.9 ps for the pass (the locked limit of 80 ps passes) |
+| static IR drop, partitions | at most 0.5% | pass 0.49% (estimate: SRAM power from the stated macro figures); frame not computed (limit names a macro it lacks) | d6ad1fd, same run | met for the pass, open for the frame |
+| routing markers after the router | none | pass 0 (the `route_fix` stage took the end-of-line marker at an unread SRAM pin), frame 0, top 0 | d6ad1fd (pass), 663af12 (frame), 36d9d07 (top), flow `route`, `eco`, `eco_fix` and `route_fix` stages | met |
 | partition clock pins, flat routed | 240 ps, matched within 10 ps | 238.8 to 242.3 ps (spread 3.5 ps) | 36d9d07 top, `make clock-targets` at d6ad1fd (`runs/seventh_pass.rst`) | met |
 | hold buffers | under 10% of cell area | pass 5.3%, frame 4.8%, top 9.2% (with the 45 budget cells) | 36d9d07 top, same run | met |
 | flat timing, func, SS / FF | no violation | setup 0.0 ps (latch borrowing), hold +9.4 ps at SS and +2.1 ps at FF, +7.9 ps across partition boundaries; every partition pin within its budget at SS, one under 0.05 ps short of its hold budget at FF (u_pass0/dn_blk_data[31], moved by the ECO's routing) | 36d9d07 top, `make flat-timing-all` at d6ad1fd (`runs/seventh_pass.rst`) | met at SS, open at FF (one budget pin) |
@@ -73,7 +77,7 @@ SRAM pins rest on the abstract SRAM views and are estimates.
 | clock skew across the hierarchy, flat | at most 100 ps | 69.4 ps (100.4 in the third pass) | 36d9d07 top, same run | met |
 | SLVT share of cells | at most 25% | pass 7.9%, frame 10.5%, top 4.6% | 3c51ee4, 663af12 and 36d9d07, flow reports | met |
 | four-state reset, scan shift | no unknown control output, every chain shifts | reset: pass on the RTL and on the top's final netlist; scan shift: pass on the final netlists of all three levels | 36d9d07 (top), ca49b08 (partitions), `make reset-sim`, `make reset-sim-gates LEVEL=bwt_top`, `make scan-sim LEVEL=... NETLIST=final.v` | met |
-| sign-off command, bwt_pass | SIGNOFF PASS | OPEN: 26 checks pass; routing open (one marker) | 3c51ee4, `signoff run --record` (`runs/fourth_pass.rst`) | open |
+| sign-off command, bwt_pass | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, setup +4.6 ps, hold +6.1 ps, 0 DRC markers on 36 of 180 windows | d6ad1fd (route_fix on the 3c51ee4 ECO database), `signoff run --record` (`runs/seventh_pass.rst`, section 4) | met; the top is not yet rebuilt on this pass |
 | sign-off command, bwt_frame | SIGNOFF PASS | OPEN: 25 checks pass; power and ir stop on the misstated macro limit (pending) | 663af12 databases, run again at 1355846, `signoff run --record` (`runs/fifth_pass.rst`) | open |
 | sign-off command, bwt_top | SIGNOFF PASS | OPEN: 28 checks pass, setup 0.0 ps, hold +2.1 ps at FF, 0 DRC markers on 364 of the deck's 1,820 windows, no slew over its limit; levels open (the partitions' runs are OPEN) | 36d9d07, `signoff run --record` (`runs/seventh_pass.rst`) | open on the partitions |
 | static IR drop, top | at most 2.5% | 2.24% (worst rail, estimate) | 36d9d07, `signoff run --record` | met |
