@@ -295,9 +295,13 @@ The power and the drop rest on the abstract SRAM views and are estimates.
 * The partitions' own hold at the early bound: flat timing with coupling
   left out reads -16.6 ps at FF inside each pass (write data into the
   block-store SRAM) and -8.2 ps in shift inside the frame (order-buffer
-  SRAM mask). The partitions' ECO can time a fast_early corner of its own
-  (its SPEF read with ``-coupling_reduction_factor 0``) as the top's does;
-  their views then change and the top follows from its floorplan.
+  SRAM mask). Timed alone at FF with its own SPEF read at a factor of 0
+  (a scratch session on the final databases, both modes' paths free), the
+  d6ad1fd pass has 25 endpoints below 0 (worst -16.5 ps, block-store write
+  data) and the 663af12 frame 92 (worst -11.7 ps, block-store write data),
+  against none at a factor of 1. The partitions' ECO can time a fast_early
+  corner of its own as the top's does; their views then change and the top
+  follows from its floorplan.
 * The top's own wires at the early bound: the top's ECO grounds its own
   coupling at fast_early, and flat timing at that bound still reads -6.4 ps
   across a boundary and -5.8 ps at the top's ``s_axis_tdata`` inputs.
