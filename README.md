@@ -14,8 +14,8 @@ registers in `doc/interface.rst`.
 
 ## Status
 
-The design is not signed off; of its levels the pass partition is. Every level has been taken from placement
-through clock trees, routing and fill to GDS, and the second pass
+The design is not signed off; of its levels, the pass partition is.
+Every level has been taken from placement through clock trees, routing and fill to GDS, and the second pass
 (`runs/second_pass.rst`) did so again with new grids, a new top clock tree
 and a threshold-voltage ECO. The third pass (`runs/third_pass.rst`) added
 port buffers, drive and hold repair with incremental routing to the ECO
@@ -68,14 +68,14 @@ SRAM pins rest on the abstract SRAM views and are estimates.
 | clock skew within a partition, sign-off | 50 ps (specification 11.2) | pass 53.9 ps, frame 48.7 ps | d6ad1fd / 663af12, same runs | missed by 3.9 ps for the pass (the locked limit of 80 ps passes) |
 | static IR drop, partitions | at most 0.5% | pass 0.49% (estimate: SRAM power from the stated macro figures); frame not computed (limit names a macro it lacks) | d6ad1fd, same run | met for the pass, open for the frame |
 | routing markers after the router | none | pass 0 (the `route_fix` stage took the end-of-line marker at an unread SRAM pin), frame 0, top 0 | d6ad1fd (pass), 663af12 (frame), 36d9d07 (top), flow `route`, `eco`, `eco_fix` and `route_fix` stages | met |
-| partition clock pins, flat routed | 240 ps, matched within 10 ps | 238.8 to 242.3 ps (spread 3.5 ps) | 36d9d07 top, `make clock-targets` at d6ad1fd (`runs/seventh_pass.rst`) | met |
+| partition clock pins, flat routed | 240 ps, matched within 10 ps | 238.8 to 242.3 ps (spread 3.5 ps) | 36d9d07 top, `make clock-targets` at 36d9d07 (`runs/seventh_pass.rst`) | met |
 | hold buffers | under 10% of cell area | pass 5.3%, frame 4.8%, top 9.2% (with the 45 budget cells) | 36d9d07 top, same run | met |
-| flat timing, func, SS / FF | no violation | setup 0.0 ps (latch borrowing), hold +9.4 ps at SS and +2.1 ps at FF, +7.9 ps across partition boundaries; every partition pin within its budget at SS, one under 0.05 ps short of its hold budget at FF (u_pass0/dn_blk_data[31], moved by the ECO's routing) | 36d9d07 top, `make flat-timing-all` at d6ad1fd (`runs/seventh_pass.rst`) | met at SS, open at FF (one budget pin) |
+| flat timing, func, SS / FF | no violation | setup 0.0 ps (latch borrowing), hold +9.4 ps at SS and +2.1 ps at FF, +7.9 ps across partition boundaries; every partition pin within its budget at SS, one under 0.05 ps short of its hold budget at FF (u_pass0/dn_blk_data[31], moved by the ECO's routing) | 36d9d07 top, `make flat-timing-all` at 36d9d07 (`runs/seventh_pass.rst`) | met at SS, open at FF (one budget pin) |
 | flat timing, shift, SS / FF | no violation | setup +317.2 / +566.5 ps, hold +22.4 / +5.1 ps, every partition pin within its budget; most flops have no capture edge in shift (`runs/flat_timing.rst`) | 36d9d07 top, same run | open (capture edge) |
-| hold with coupling at its early bound (factor 0), flat at FF | no target (no check times crosstalk) | the top's ECO now repairs hold against the partitions' early views (+2.1 ps there); flat with every level's coupling left out: func -16.6 ps inside each pass (write data into the block-store SRAM), -6.4 ps across a boundary (-14.3 before), 44 budget pins short; shift -8.2 ps inside the frame (`runs/seventh_pass.rst`, section 2) | 36d9d07 top, `make flat-timing FLAT_COUPLING=early` at d6ad1fd | known weakness (the partitions' own repair is next) |
+| hold with coupling at its early bound (factor 0), flat at FF | no target (no check times crosstalk) | the top's ECO now repairs hold against the partitions' early views (+2.1 ps there); flat with every level's coupling left out: func -16.6 ps inside each pass (write data into the block-store SRAM), -6.4 ps across a boundary (-14.3 before), 44 budget pins short; shift -8.2 ps inside the frame (`runs/seventh_pass.rst`, section 2) | 36d9d07 top, `make flat-timing FLAT_COUPLING=early` at 36d9d07 | known weakness (the partitions' own repair is next) |
 | clock insertion delay, flat | at most 595 ps | 530.9 ps | 36d9d07 top, `make clock-targets` | met |
 | clock skew across the hierarchy, flat | at most 100 ps | 69.4 ps (100.4 in the third pass) | 36d9d07 top, same run | met |
-| SLVT share of cells | at most 25% | pass 7.9%, frame 10.5%, top 4.6% | 3c51ee4, 663af12 and 36d9d07, flow reports | met |
+| SLVT share of cells | at most 25% | pass 7.9%, frame 10.5%, top 4.6% | d6ad1fd, 663af12 and 36d9d07, flow reports | met |
 | four-state reset, scan shift | no unknown control output, every chain shifts | reset: pass on the RTL and on the top's final netlist; scan shift: pass on the final netlists of all three levels | 36d9d07 (top), ca49b08 (partitions), `make reset-sim`, `make reset-sim-gates LEVEL=bwt_top`, `make scan-sim LEVEL=... NETLIST=final.v` | met |
 | sign-off command, bwt_pass | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, setup +4.6 ps, hold +6.1 ps, 0 DRC markers on 36 of 180 windows | d6ad1fd (route_fix on the 3c51ee4 ECO database), `signoff run --record` (`runs/seventh_pass.rst`, section 4) | met; the top is not yet rebuilt on this pass |
 | sign-off command, bwt_frame | SIGNOFF PASS | OPEN: 25 checks pass; power and ir stop on the misstated macro limit (pending) | 663af12 databases, run again at 1355846, `signoff run --record` (`runs/fifth_pass.rst`) | open |
