@@ -224,9 +224,13 @@ export ECO_EDIT_TCL
 
 # The ECO's corners; a level may add fast_early (see flow/common/setup.tcl).
 ECO_CORNERS     ?= slow fast
+# 1: the fast_early corner reads the level's own parasitics with coupling at
+# its early bound too (see flow/common/eco.tcl).
+ECO_EARLY_OWN   ?= 0
+export ECO_EARLY_OWN
 ECO_INPUT_FILES = flow/common/setup.tcl $(ECO_TCL) $(ECO_EDIT_TCL) $(ECO_BUDGET_FILE) flow/common/extract.tcl flow/common/clock_procs.tcl $(FUNC_SDC) $(POST_CTS_LIBS) \
                   $(if $(filter fast_early,$(ECO_CORNERS)),$(MACRO_FAST_EARLY_LIB_FILES))
-ECO_SETTINGS    = $(ECO_CORNERS) $(ECO_HOLD_MARGIN) $(ECO_MOVES) $(DROUTE_END_ITER) $(ECO_REROUTE_PINS) $(ECO_RETRIES) $(ECO_HOLD_CELLS) $(ECO_NEIGHBOUR_NETS) $(ECO_CLOCK_SINK_SLEW) $(ECO_RESIZE)
+ECO_SETTINGS    = $(ECO_CORNERS) $(ECO_EARLY_OWN) $(ECO_HOLD_MARGIN) $(ECO_MOVES) $(DROUTE_END_ITER) $(ECO_REROUTE_PINS) $(ECO_RETRIES) $(ECO_HOLD_CELLS) $(ECO_NEIGHBOUR_NETS) $(ECO_CLOCK_SINK_SLEW) $(ECO_RESIZE)
 
 # Arguments: round, stage name
 define eco_run

@@ -25,3 +25,12 @@ PIN_LAYERS_H     = M4
 PIN_LAYERS_V     = M5
 PLACE_DENSITY    = 0.60
 IMAGE_RESOLUTION = 0.2
+
+# ECO
+# Hold is repaired at fast_early too, with the level's own coupling at its
+# early bound (a factor of 0). Timed that way alone at FF, the seventh
+# pass's routed bwt_frame had 92 endpoints below 0 (worst -11.7 ps),
+# the worst on write data into a block-store SRAM, and none with coupling
+# grounded.
+ECO_CORNERS      = slow fast fast_early
+ECO_EARLY_OWN    = 1

@@ -36,3 +36,12 @@ IMAGE_RESOLUTION = 0.2
 # the pin of read_data[31], an output of that SRAM that nothing reads, in
 # every attempt (see flow/common/route_fix.tcl).
 ROUTE_FIX        = 1
+
+# ECO
+# Hold is repaired at fast_early too, with the level's own coupling at its
+# early bound (a factor of 0). Timed that way alone at FF, the seventh
+# pass's routed bwt_pass had 25 endpoints below 0 (worst -16.5 ps),
+# the worst on write data into a block-store SRAM, and none with coupling
+# grounded.
+ECO_CORNERS      = slow fast fast_early
+ECO_EARLY_OWN    = 1

@@ -4,7 +4,11 @@
 # A level's ECO may time a third corner, fast_early (ECO_CORNERS): the fast
 # cells with the partitions' fast views written with coupling at its early
 # bound (VIEW_EARLY in flow/common/views.tcl), so that hold is repaired
-# against it too. setup.tcl, an input of every stage from the floorplan on,
+# against it too. With ECO_EARLY_OWN = 1 the level's own nets are read in
+# that corner with coupling at the same bound (a factor of 0), where they
+# are grounded otherwise: a partition's hold inside it, which it alone can
+# repair, read down to -16.5 ps (pass) and -11.7 ps (frame) that way on the
+# seventh pass. setup.tcl, an input of every stage from the floorplan on,
 # has the libraries of slow, fast and typical alone; the ECO adds this
 # corner's to its table as setup.tcl writes it.
 proc add_fast_early_libs {args} {
@@ -41,7 +45,11 @@ proc extract {stage} {
   exec env EXTRACT_STAGE=$stage STAGE_CORNERS=[lsearch -all -inline -not $stage_corners fast_early] openroad -no_init -no_splash -exit -threads $::env(THREADS) \
     flow/common/extract.tcl >& $level_dir/logs/extract_$stage.log
   foreach corner $stage_corners {
-    read_spef -corner $corner $level_dir/$stage.spef
+    if {$corner eq "fast_early" && $::env(ECO_EARLY_OWN)} {
+      read_spef -corner $corner -coupling_reduction_factor 0 $level_dir/$stage.spef
+    } else {
+      read_spef -corner $corner $level_dir/$stage.spef
+    }
   }
 }
 extract $in_stage

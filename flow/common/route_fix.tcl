@@ -64,6 +64,15 @@ proc find_net {name} {
 set markers [read_markers $reports/${input}_route_drc.rpt]
 puts "route_fix: [llength $markers] markers in ${input}_route_drc.rpt"
 
+# With no marker the database and its parasitics pass on as they are: the
+# detailed router would otherwise route every net of the level again.
+if {[llength $markers] == 0} {
+  write_db $level_dir/route_fix.odb
+  file copy -force $level_dir/${input}_route.spef $level_dir/route_fix_route.spef
+  puts "route_fix: 0 markers before, 0 after; the database passes on as routed"
+  exit
+}
+
 set global_adjustments [list M2-$::env(MAX_LAYER) 0.25 M2 0.5]
 foreach {layers adjustment} $global_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
