@@ -11,39 +11,62 @@ set reports $level_dir/reports
 
 # Drive swaps
 # The ECO's drive repair left two inverters on the top over the 320 ps
-# slew limit at SS (sign-off electrical), unchanged by its second round. A
-# driver still over its limit on the ECO's own extraction moves to the next
-# faster threshold-voltage flavour, which keeps its outline and pins, so
-# that no wire changes; twice at most.
+# slew limit at SS (sign-off electrical), unchanged by its second round, and
+# on the frame of the eighth pass three hold buffers and the inputs that
+# they drive. The driver of a pin still over its limit on the ECO's own
+# extraction moves to the next faster threshold-voltage flavour, which
+# keeps its outline and pins, so that no wire changes; twice at most. A
+# violator that no pin of the netlist names stops the stage.
 foreach corner $stage_corners {
   read_spef -corner $corner $level_dir/$::env(FINAL_INPUT)_route.spef
 }
 set faster [dict create R L L SL]
+proc slew_driver {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+  }
+  if {[llength $pin] != 1} {
+    error "finish: no pin for the slew violator $pin_name"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[$iterm isOutputSignal]} {
+    return [$iterm getInst]
+  }
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        return [$other getInst]
+      }
+    }
+  }
+  return ""
+}
 for {set round 1} {$round <= 2} {incr round} {
   with_output_to_variable report {
     report_check_types -max_slew -violators
   }
-  set swapped 0
+  set swapped [dict create]
   foreach {all pin_name} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
-    set cut  [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$cut - 1}]]
-    set inst [[ord::get_db_block] findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]]
+    set inst [slew_driver $pin_name]
+    if {$inst eq ""} {
+      puts "finish: $pin_name is over its slew limit and no cell drives it"
+      continue
     }
-    if {$inst eq "NULL"} {
-      error "finish: no instance for the slew violator $pin_name"
+    if {[dict exists $swapped [$inst getName]]} {
+      continue
     }
     if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> stem flavour] ||
         ![dict exists $faster $flavour]} {
-      puts "finish: $pin_name is over its slew limit and has no faster flavour"
+      puts "finish: $pin_name is over its slew limit and its driver [$inst getName] has no faster flavour"
       continue
     }
     $inst swapMaster [[ord::get_db] findMaster $stem[dict get $faster $flavour]]
-    puts "finish: $pin_name over its slew limit, [$inst getName] now $stem[dict get $faster $flavour]"
-    incr swapped
+    puts "finish: $pin_name over its slew limit, its driver [$inst getName] now $stem[dict get $faster $flavour]"
+    dict set swapped [$inst getName] 1
   }
-  if {$swapped == 0} {
+  if {[dict size $swapped] == 0} {
     break
   }
 }
