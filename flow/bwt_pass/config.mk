@@ -45,3 +45,7 @@ ROUTE_FIX        = 1
 # grounded.
 ECO_CORNERS      = slow fast fast_early
 ECO_EARLY_OWN    = 1
+# The ECO's incremental route stopped with DRT-1231 on this scan pin, which
+# it had not touched, in the fourth and eighth passes (52 minutes each
+# time); its net is routed afresh from the start.
+ECO_REROUTE_PINS = u_bucket.entry\[684\]$$_DFF_P_/SI

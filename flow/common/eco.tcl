@@ -278,6 +278,13 @@ foreach entry $budget_entries {
 puts "eco: $budget_cells delay cells for [llength $budget_entries] partition pin budgets"
 set_dont_use $hold_cells
 
+# Drive repair again, on the nets that the hold repair and the budget cells
+# made: on the eighth pass's pass the repair at fast_early put two HB4 cells
+# on test_mode, each driving four to six NOR2 loads across the block, with
+# 590 ps of slew at SS against the 320 ps limit. The delay cells are not free
+# here, so the repair buffers or sizes around them.
+repair_design -slew_margin 10 -cap_margin 10
+
 detailed_placement
 check_placement -verbose
 
