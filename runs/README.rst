@@ -36,6 +36,8 @@ T-5     bwt_top    route      7506375   0.0          0         +2.8         0   
 T-6     bwt_top    route      5ad61c1   0.0          0         +1.2         0         0      16,601       2,984
 P-6     bwt_pass   route_fix  d6ad1fd   +4.6         0         +6.1         0         0      33,705       4,567
 T-7     bwt_top    route      36d9d07   0.0          0         +2.1         0         0      16,695       2,991
+F-5     bwt_frame  eco        b24ce19   +3.6         0         +8.1         0         0      36,396       4,894
+P-7     bwt_pass   route_fix  0a05683   +4.2         0         +6.4         0         0      33,604       4,566
 ======  =========  =========  ========  ===========  ========  ===========  ========  =====  ===========  ===============
 
 P-1 is the first placement, timed again with scan_en and test_mode held at 0
@@ -59,6 +61,12 @@ bwt_top    13     10         178           104    \-
 
 The records are these:
 
+* ``eighth_pass.rst``: every level rebuilt on a new machine from the
+  committed files, the partitions' ECO at ``fast_early`` with their own
+  coupling at its early bound, the pass's sign-off failing on slew behind
+  hold buffers on ``test_mode`` and the ECO's fix, and the frame's sign-off
+  run; ``signoff_bwt_pass.log`` and ``signoff_bwt_frame.log`` are the
+  sign-off command's console output of its runs there, copied unchanged,
 * ``seventh_pass.rst``: hold with coupling at its early bound (the
   partitions' fast_early views, a third corner in the top's ECO, flat timing
   at that bound), the budget pins within 2 ps, the round-2 preset pin, the

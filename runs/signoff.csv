@@ -9,17 +9,17 @@ bwt_frame,bench_adversarial_max_cycles,1250
 bwt_frame,bench_block_cycles,1258
 bwt_frame,bench_block_cycles_max,1363
 bwt_frame,bench_paced_block_cycles,1280
-bwt_frame,cell_area_um2,4890
+bwt_frame,cell_area_um2,4901.23
 bwt_frame,core_area_um2,17086.1
 bwt_frame,die_area_um2,17271.4
 bwt_frame,excepted_endpoints,0
 bwt_frame,exceptions,4
-bwt_frame,hold_slack_ns,0.005537
+bwt_frame,hold_slack_ns,0.008102
 bwt_frame,period_ns,0.8888
-bwt_frame,setup_slack_ns,0.001252
+bwt_frame,setup_slack_ns,0.003577
 bwt_frame,synth_cells,32867
 bwt_frame,timed_endpoints,22798
-bwt_frame,wire_length_um,243450
+bwt_frame,wire_length_um,245821
 bwt_pass,bench_adversarial_cycles_alternating,1250
 bwt_pass,bench_adversarial_cycles_byte_cycle,1244
 bwt_pass,bench_adversarial_cycles_counters,1250
@@ -30,18 +30,18 @@ bwt_pass,bench_adversarial_max_cycles,1250
 bwt_pass,bench_block_cycles,1258
 bwt_pass,bench_block_cycles_max,1363
 bwt_pass,bench_paced_block_cycles,1280
-bwt_pass,cell_area_um2,4567.13
+bwt_pass,cell_area_um2,4573.22
 bwt_pass,core_area_um2,17258.8
 bwt_pass,die_area_um2,17449.3
 bwt_pass,excepted_endpoints,0
 bwt_pass,exceptions,4
-bwt_pass,hold_slack_ns,0.00609
+bwt_pass,hold_slack_ns,0.006413
 bwt_pass,period_ns,0.8888
-bwt_pass,power_mw,87.6375
-bwt_pass,setup_slack_ns,0.004636
+bwt_pass,power_mw,87.6385
+bwt_pass,setup_slack_ns,0.0042
 bwt_pass,synth_cells,30279
 bwt_pass,timed_endpoints,21618
-bwt_pass,wire_length_um,244686
+bwt_pass,wire_length_um,244876
 bwt_top,bench_adversarial_cycles_alternating,1250
 bwt_top,bench_adversarial_cycles_byte_cycle,1244
 bwt_top,bench_adversarial_cycles_counters,1250
