@@ -68,7 +68,8 @@ swapped ten cells: setup +3.6 ps at SS, hold +8.1 ps at FF and -1.7 ps at
 the slew limit (HB4, 331 to 349 ps at their loads) to the L flavour and
 left no slew violator; its report reads setup +3.6 ps at SS, hold +8.1 ps
 at FF, 36,396 cells, 4,894.2 um2 of cells, hold buffers 5.0% of it and
-10.4% SLVT.
+10.4% SLVT. Its layout picture is ``runs/bwt_frame_final.png``
+(``make LEVEL=bwt_frame image``).
 
 ``scripts/early_hold.tcl`` on the frame's final database reads one
 endpoint below 0 at the early bound: -1.7 ps at
