@@ -31,6 +31,21 @@ set out_stage [expr {$eco_round == 1 ? "eco" : "eco_fix"}]
 read_db $level_dir/$in_stage.odb
 set ::clock_tree_built 1
 read_constraints
+# Hold from test_mode
+# With the test pins free (SDC_FREE_TEST_PINS) the constraints time the
+# hold of both, so that the repair also sees the paths that test_mode
+# switches. But test_mode is held by case analysis in both modes' sign-off
+# constraints (0 in func, 1 in shift), so no path that it launches is timed
+# at sign-off; the specification has it static in functional mode and at 1
+# through shift and capture (doc/specification.rst, doc/interface.rst). On
+# the eighth pass's pass the repair at fast_early put two HB4 cells
+# on it, each driving three to six NOR2 and OR2 loads across the block,
+# which left 11 pins at up to 425 ps of slew at SS against the 320 ps limit
+# once routed. Paths launched by test_mode are therefore left out of the
+# ECO's hold timing; the paths that it switches stay timed.
+if {[info exists ::env(SDC_FREE_TEST_PINS)] && [llength [get_ports -quiet test_mode]] == 1} {
+  set_false_path -hold -from [get_ports test_mode]
+}
 set block   [ord::get_db_block]
 set reports $level_dir/reports
 
@@ -277,13 +292,6 @@ foreach entry $budget_entries {
 }
 puts "eco: $budget_cells delay cells for [llength $budget_entries] partition pin budgets"
 set_dont_use $hold_cells
-
-# Drive repair again, on the nets that the hold repair and the budget cells
-# made: on the eighth pass's pass the repair at fast_early put two HB4 cells
-# on test_mode, each driving four to six NOR2 loads across the block, with
-# 590 ps of slew at SS against the 320 ps limit. The delay cells are not free
-# here, so the repair buffers or sizes around them.
-repair_design -slew_margin 10 -cap_margin 10
 
 detailed_placement
 check_placement -verbose
