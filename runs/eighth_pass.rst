@@ -130,15 +130,29 @@ hold repair and does not see them, and the finish stage's flavour swaps
 on ``up_ord_data[36]``, 359 ps) was mended by its swap. The pass of
 d6ad1fd, whose ECO did not time ``fast_early``, had no such cell.
 
-The ECO now runs its drive repair again after the hold repair and the
-budget cells, with the delay cells not free, so that it buffers or sizes
-around them (c928020). The pass also presets the DRT-1231 pin, whose net is
-routed afresh from the start (``ECO_REROUTE_PINS``). The pass's ECO ran
-again from its routed database at 14 threads (``make LEVEL=bwt_pass
-THREADS=14 gds views image``), with the top stopped, since it stood on the
-failing pass (section 5).
+The first fix (c928020) ran the ECO's drive repair again after the hold
+repair. The ECO ran again on it at 14 threads from the routed database, and
+its second drive repair changed nothing: the hold buffers' new nets have no
+parasitics until they are routed, so their slew was not seen. The hold
+repair and the route came out as in the 0a05683 run (64 hold buffers, the
+same -9.0 ps left, 1,784, 881 and 856 markers), and the run was stopped
+there, since it would have failed the same way.
 
-4.3 The run at c928020
+``test_mode`` is held by case analysis in both modes' sign-off constraints
+(0 in func, 1 in shift), and the specification has it static; no path that
+it launches is timed at sign-off. The flow frees both test pins for its
+hold repairs so that the paths that ``test_mode`` switches are timed in both
+of its states, and that also timed the hold of its own launches. The ECO
+now leaves those out (``set_false_path -hold -from test_mode`` in the ECO's
+session alone, a0716ee; on the routed pass it takes the ten hold paths
+from ``test_mode`` and leaves none). The paths that it switches stay timed.
+The pass also presets the DRT-1231 pin, whose net is now routed afresh from
+the start (``ECO_REROUTE_PINS``, c928020). The pass's ECO runs again on
+a0716ee from its routed database at 14 threads (``make LEVEL=bwt_pass
+THREADS=14 gds views image``), with the top stopped, since the top stood on
+the failing pass (section 5).
+
+4.3 The run at a0716ee
 ----------------------
 
 The run was under way when this record was written; its figures are not
@@ -162,7 +176,7 @@ this machine; the flat and clock figures of the README are that top's.
 6 Next work
 ===========
 
-* The pass on c928020 (running), its sign-off, then the top from its
+* The pass on a0716ee (running), its sign-off, then the top from its
   floorplan on the eighth pass's partitions, with ``make budget-list`` on
   that top's flat runs for its ECO's budget list. On this machine the pass
   ran 5,843 s to route, 4,459 s of ECO after a 3,137 s attempt lost to
@@ -172,8 +186,12 @@ this machine; the flat and clock figures of the README are that top's.
   that appears at the same place every time: the ECO could obstruct that
   pin before its own route.
 * The three endpoints that the pass's repair left at the early bound
-  (worst -7.9 ps at ``u_order.write_seed``), which its repair reported as
-  not repairable within its margin.
+  (worst -7.9 ps at ``u_order.write_seed``) are all paths from the pass's
+  inputs (``up_ord_seed``, ``up_ord_data[35]``, ``up_ord_lane[14]``), read
+  with the constraints' minimum input delay of 0 and the input buffer as
+  the only cell before the flop; the top's side of each, which the flat
+  session adds, is not in that figure. Why the repair left them is not
+  yet read.
 * The frame's ECO ran at 0a05683, before the drive repair after hold: a
   clean ``make`` runs it again with that step.
 * The partitions' clock skew against the specification's 50 ps: pass

@@ -55,7 +55,7 @@ now reads -1.7 ps on one endpoint (92 endpoints, worst -11.7 ps before) and
 the pass -7.9 ps on three (25, worst -16.5 ps). The frame's sign-off is
 OPEN on power and ir alone, as before; the pass's fails electrical on two
 hold buffers that the new repair put on `test_mode` (slew up to 425 ps
-against 320), which the ECO's drive repair after hold (c928020) addresses;
+against 320); the ECO now leaves the hold of paths that `test_mode` launches out (a0716ee), since both modes hold it constant;
 the pass runs again on it, and the top follows on the new partitions.
 The sign-off runs are
 recorded in `runs/signoff.csv`. The RTL is frozen (below). `signoff/pending`
@@ -87,7 +87,7 @@ SRAM pins rest on the abstract SRAM views and are estimates.
 | clock skew across the hierarchy, flat | at most 100 ps | 69.4 ps (100.4 in the third pass) | 36d9d07 top, same run | met |
 | SLVT share of cells | at most 25% | pass 7.9%, frame 10.5%, top 4.6%; eighth pass: pass 7.9%, frame 10.4% | d6ad1fd, 663af12 and 36d9d07, flow reports; 0a05683 / b24ce19, flow reports | met |
 | four-state reset, scan shift | no unknown control output, every chain shifts | reset: pass on the RTL and on the top's final netlist; scan shift: pass on the final netlists of all three levels | 36d9d07 (top), ca49b08 (partitions), `make reset-sim`, `make reset-sim-gates LEVEL=bwt_top`, `make scan-sim LEVEL=... NETLIST=final.v` | met |
-| sign-off command, bwt_pass | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, setup +4.6 ps, hold +6.1 ps, 0 DRC markers on 36 of 180 windows; rebuilt in the eighth pass: SIGNOFF FAIL, 26 pass, electrical fails (11 pins over the 320 ps slew limit, worst 425.2 ps, behind two HB4 hold buffers on `test_mode`) | d6ad1fd (route_fix on the 3c51ee4 ECO database), `signoff run --record` (`runs/seventh_pass.rst`, section 4); 0a05683, the same (`runs/eighth_pass.rst`, section 4) | met at d6ad1fd; open for the current flow (fix in c928020, running) |
+| sign-off command, bwt_pass | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, setup +4.6 ps, hold +6.1 ps, 0 DRC markers on 36 of 180 windows; rebuilt in the eighth pass: SIGNOFF FAIL, 26 pass, electrical fails (11 pins over the 320 ps slew limit, worst 425.2 ps, behind two HB4 hold buffers on `test_mode`) | d6ad1fd (route_fix on the 3c51ee4 ECO database), `signoff run --record` (`runs/seventh_pass.rst`, section 4); 0a05683, the same (`runs/eighth_pass.rst`, section 4) | met at d6ad1fd; open for the current flow (fix in a0716ee, running) |
 | sign-off command, bwt_frame | SIGNOFF PASS | OPEN: 25 checks pass; power and ir stop on the misstated macro limit (pending); the same for the eighth pass's frame (setup +3.6 ps, hold +8.1 ps, 0 DRC markers on 36 of 176 windows) | 663af12 databases, run again at 1355846, `signoff run --record` (`runs/fifth_pass.rst`); b24ce19, the same (`runs/eighth_pass.rst`, section 3) | open |
 | sign-off command, bwt_top | SIGNOFF PASS | OPEN: 28 checks pass, setup 0.0 ps, hold +2.1 ps at FF, 0 DRC markers on 364 of the deck's 1,820 windows, no slew over its limit; levels open (the partitions' runs are OPEN) | 36d9d07, `signoff run --record` (`runs/seventh_pass.rst`) | open on the partitions |
 | static IR drop, top | at most 2.5% | 2.24% (worst rail, estimate) | 36d9d07, `signoff run --record` | met |
