@@ -38,6 +38,7 @@ P-6     bwt_pass   route_fix  d6ad1fd   +4.6         0         +6.1         0   
 T-7     bwt_top    route      36d9d07   0.0          0         +2.1         0         0      16,695       2,991
 F-5     bwt_frame  eco        b24ce19   +3.6         0         +8.1         0         0      36,396       4,894
 P-7     bwt_pass   route_fix  0a05683   +4.2         0         +6.4         0         0      33,604       4,566
+P-8     bwt_pass   route_fix  a0716ee   +4.6         0         +6.4         0         0      33,602       4,566
 ======  =========  =========  ========  ===========  ========  ===========  ========  =====  ===========  ===============
 
 P-1 is the first placement, timed again with scan_en and test_mode held at 0
@@ -64,8 +65,8 @@ The records are these:
 * ``eighth_pass.rst``: every level rebuilt on a new machine from the
   committed files, the partitions' ECO at ``fast_early`` with their own
   coupling at its early bound, the pass's sign-off failing on slew behind
-  hold buffers on ``test_mode`` and the ECO's fix, and the frame's sign-off
-  run; ``signoff_bwt_pass.log`` and ``signoff_bwt_frame.log`` are the
+  hold buffers on ``test_mode``, the ECO's fix and the pass's sign-off PASS
+  on it, and the frame's sign-off run; ``signoff_bwt_pass.log`` and ``signoff_bwt_frame.log`` are the
   sign-off command's console output of its runs there, copied unchanged,
 * ``seventh_pass.rst``: hold with coupling at its early bound (the
   partitions' fast_early views, a third corner in the top's ECO, flat timing

@@ -32,6 +32,11 @@ driver of a slew violator   320 ps slew limit at SS and five inputs behind them;
                             slew, and stopped on a bracketed flop name
 ``scripts/early_hold.tcl``  a partition's hold at FF with its own coupling at the   4227e65
                             early bound, as a figure of its own
+DRT-1231 pin preset in the  the pass's ECO stopped on it after 52 minutes, as in     c928020
+pass's ECO                  the fourth pass
+ECO leaves the hold of      the repair at ``fast_early`` put two HB4 cells on        a0716ee
+paths launched by           ``test_mode``, which both modes' constraints hold
+``test_mode`` out           constant; their slew failed the pass's sign-off
 ==========================  =====================================================  ========
 
 2 Rebuild up to the route
@@ -155,9 +160,40 @@ the failing pass (section 5).
 4.3 The run at a0716ee
 ----------------------
 
-The run was under way when this record was written; its figures are not
-yet measured. Until it passes, ``signoff/pending`` holds the electrical
-failure of the 0a05683 run (``bwt_pass:electrical``).
+The ECO (``eco``, 2,086 s at 14 threads) read the same before figures with
+the hold of ``test_mode``'s own paths left out (-239.9 ps in all at
+``fast_early`` against -251.7), found 78 endpoints to repair (85 before),
+inserted 62 hold buffers, none on ``test_mode``, routed 264 nets again
+(1,727, 895, 860, 25, 3, 3 and then 1 marker, the same end-of-line keep-out)
+and read setup +4.6 ps at SS, hold +6.4 ps at FF and -9.2 ps at
+``fast_early`` (-18.8 ps in all). Its only slew violator was ``hold9030``
+(359 ps), which the finish stage moved to the L flavour. ``route_fix``
+(1,629 s) ran 531, 532, 534 and then 0 markers. The finish report: setup
++4.6 ps at SS, hold +6.4 ps at FF, 33,602 cells, 4,566.0 um2 of cells, hold
+buffers 5.4% and 7.9% SLVT, no slew violator. The layout picture is
+``runs/bwt_pass_final.png``.
+
+With the finish report clear of slew violators, the pending row
+``bwt_pass:electrical`` was removed and ``signoff run signoff/bwt_pass.toml
+-j 14 --record`` ran (console output in ``runs/signoff_bwt_pass.log``):
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    SIGNOFF PASS bwt_pass: 27 passed; not applicable: frozen, antenna,
+      rebuilt, levels, goals, faults, record
+
+Its figures: setup +4.6 ps at SS, hold +6.4 ps at FF, clock skew 54.0 ps
+(the locked limit of 80 ps passes; the specification's 50 ps is missed by
+4.0 ps), port skew 22.2 ps, IR drop 0.49% and power 87.6 mW (estimates),
+cell area 4,573.0 um2, 0 DRC markers on 36 of the die's 180 windows.
+
+``scripts/early_hold.tcl`` on this pass: five endpoints below 0 at the early
+bound, worst -7.5 ps. Three are the input paths of section 6
+(``u_order.write_seed`` -7.5 ps, ``bank_data[2]`` -5.2 ps, ``bank_mask[32]``
+-0.9 ps). Two are the block-store SRAMs' ``ce_in`` (-3.0 and -1.6 ps),
+launched by ``test_mode``, whose hold the ECO now leaves out and which the
+script, with the test pins free, still times.
 
 5 The top
 =========
@@ -176,8 +212,8 @@ this machine; the flat and clock figures of the README are that top's.
 6 Next work
 ===========
 
-* The pass on a0716ee (running), its sign-off, then the top from its
-  floorplan on the eighth pass's partitions, with ``make budget-list`` on
+* The top from its floorplan on the eighth pass's partitions (the a0716ee
+  pass and the b24ce19 frame), with ``make budget-list`` on
   that top's flat runs for its ECO's budget list. On this machine the pass
   ran 5,843 s to route, 4,459 s of ECO after a 3,137 s attempt lost to
   DRT-1231, and 3,011 s of ``route_fix``; the top about 2.5 hours to its
@@ -192,8 +228,9 @@ this machine; the flat and clock figures of the README are that top's.
   the only cell before the flop; the top's side of each, which the flat
   session adds, is not in that figure. Why the repair left them is not
   yet read.
-* The frame's ECO ran at 0a05683, before the drive repair after hold: a
-  clean ``make`` runs it again with that step.
+* The frame's ECO ran at 0a05683, before the ECO left ``test_mode``'s own
+  hold paths out: a clean ``make`` runs it again without them, and its
+  sign-off must be run again on that database.
 * The partitions' clock skew against the specification's 50 ps: pass
   54.1 ps, frame 50.1 ps.
 * The top's own wires at the early bound and the frame's power and IR

@@ -30,18 +30,18 @@ bwt_pass,bench_adversarial_max_cycles,1250
 bwt_pass,bench_block_cycles,1258
 bwt_pass,bench_block_cycles_max,1363
 bwt_pass,bench_paced_block_cycles,1280
-bwt_pass,cell_area_um2,4573.22
+bwt_pass,cell_area_um2,4573.02
 bwt_pass,core_area_um2,17258.8
 bwt_pass,die_area_um2,17449.3
 bwt_pass,excepted_endpoints,0
 bwt_pass,exceptions,4
-bwt_pass,hold_slack_ns,0.006413
+bwt_pass,hold_slack_ns,0.006412
 bwt_pass,period_ns,0.8888
-bwt_pass,power_mw,87.6385
-bwt_pass,setup_slack_ns,0.0042
+bwt_pass,power_mw,87.6381
+bwt_pass,setup_slack_ns,0.004566
 bwt_pass,synth_cells,30279
 bwt_pass,timed_endpoints,21618
-bwt_pass,wire_length_um,244876
+bwt_pass,wire_length_um,244768
 bwt_top,bench_adversarial_cycles_alternating,1250
 bwt_top,bench_adversarial_cycles_byte_cycle,1244
 bwt_top,bench_adversarial_cycles_counters,1250
