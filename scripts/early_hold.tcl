@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 # Reads the level's final database and parasitics with every coupling
 # capacitor at a factor of 0 (a neighbour switching the same way), the fast
-# corner alone and the test pins free, so that both modes' paths are timed,
+# corner alone and the test pins free, so that both modes' paths are timed
+# (but not those that test_mode launches, below),
 # and prints the worst hold slack, the number of endpoints below 0 and the
 # worst of them. A figure, not a check: sign-off grounds coupling at a factor
 # of 1 and times no crosstalk.
@@ -21,6 +22,12 @@ if {![file exists $spef]} {
 read_db $level_dir/final.odb
 set ::clock_tree_built 1
 read_constraints
+# Paths launched by test_mode are left out, as in the ECO (flow/common/eco.tcl,
+# 'Hold from test_mode'): both modes' sign-off constraints hold test_mode
+# constant by case analysis, so sign-off times no path that it launches.
+if {[llength [get_ports -quiet test_mode]] == 1} {
+  set_false_path -hold -from [get_ports test_mode]
+}
 read_spef -coupling_reduction_factor 0 $spef
 
 # The paths are read before any other timing query, which would free them.
