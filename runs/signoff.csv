@@ -9,17 +9,17 @@ bwt_frame,bench_adversarial_max_cycles,1250
 bwt_frame,bench_block_cycles,1258
 bwt_frame,bench_block_cycles_max,1363
 bwt_frame,bench_paced_block_cycles,1280
-bwt_frame,cell_area_um2,4901.23
+bwt_frame,cell_area_um2,4901.02
 bwt_frame,core_area_um2,17086.1
 bwt_frame,die_area_um2,17271.4
 bwt_frame,excepted_endpoints,0
 bwt_frame,exceptions,4
-bwt_frame,hold_slack_ns,0.008102
+bwt_frame,hold_slack_ns,0.008106
 bwt_frame,period_ns,0.8888
-bwt_frame,setup_slack_ns,0.003577
+bwt_frame,setup_slack_ns,0.005715
 bwt_frame,synth_cells,32867
 bwt_frame,timed_endpoints,22798
-bwt_frame,wire_length_um,245821
+bwt_frame,wire_length_um,245708
 bwt_pass,bench_adversarial_cycles_alternating,1250
 bwt_pass,bench_adversarial_cycles_byte_cycle,1244
 bwt_pass,bench_adversarial_cycles_counters,1250
