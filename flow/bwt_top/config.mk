@@ -81,8 +81,13 @@ ECO_FIX          = 1
 # partitions' views written with coupling at its early bound. On the sixth
 # pass's top (5ad61c1) those views read 36 hold misses at FF, worst -15.3 ps,
 # all link-station flops behind the pass's output wires of up to 91 um,
-# which grounded coupling hides. The top's own nets keep coupling grounded.
+# which grounded coupling hides. The top's own nets are read in that corner
+# with coupling at the same bound (a factor of 0), as the partitions' are:
+# flat at that bound, the top of the ninth pass read -12.0 ps at FF on its own
+# input paths (s_axis_tdata into the ingest buffer's input register), which
+# its ECO with its own coupling grounded did not see.
 ECO_CORNERS      = slow fast fast_early
+ECO_EARLY_OWN    = 1
 # Round 2 of the fifth and sixth passes stopped with DRT-1231 on this flop's
 # D pin, which it had not touched, and was clean on the retry with its net
 # rerouted (26 minutes each time); the round routes it afresh from the start.
