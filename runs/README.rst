@@ -39,6 +39,8 @@ T-7     bwt_top    route      36d9d07   0.0          0         +2.1         0   
 F-5     bwt_frame  eco        b24ce19   +3.6         0         +8.1         0         0      36,396       4,894
 P-7     bwt_pass   route_fix  0a05683   +4.2         0         +6.4         0         0      33,604       4,566
 P-8     bwt_pass   route_fix  a0716ee   +4.6         0         +6.4         0         0      33,602       4,566
+F-6     bwt_frame  eco        49d7c22   +5.7         0         +8.1         0         0      36,394       4,894
+T-8     bwt_top    route      49d7c22   0.0          0         +2.1         0         0      15,900       2,932
 ======  =========  =========  ========  ===========  ========  ===========  ========  =====  ===========  ===============
 
 P-1 is the first placement, timed again with scan_en and test_mode held at 0
@@ -62,12 +64,19 @@ bwt_top    13     10         178           104    \-
 
 The records are these:
 
+* ``ninth_pass.rst``: the frame's ECO again on the a0716ee scripts and its
+  sign-off run, the top from its floorplan on the a0716ee pass and that
+  frame (T-8) with its sign-off run and the flat clock, timing, scan and
+  reset figures, the budget list and the top's own nets at the early
+  bound for its next ECO; ``signoff_bwt_frame.log`` is now the console
+  output of the frame's run there,
 * ``eighth_pass.rst``: every level rebuilt on a new machine from the
   committed files, the partitions' ECO at ``fast_early`` with their own
   coupling at its early bound, the pass's sign-off failing on slew behind
   hold buffers on ``test_mode``, the ECO's fix and the pass's sign-off PASS
-  on it, and the frame's sign-off run; ``signoff_bwt_pass.log`` and ``signoff_bwt_frame.log`` are the
-  sign-off command's console output of its runs there, copied unchanged,
+  on it, and the frame's sign-off run; ``signoff_bwt_pass.log`` is the
+  sign-off command's console output of the pass's run there, copied
+  unchanged,
 * ``seventh_pass.rst``: hold with coupling at its early bound (the
   partitions' fast_early views, a third corner in the top's ECO, flat timing
   at that bound), the budget pins within 2 ps, the round-2 preset pin, the

@@ -57,8 +57,16 @@ OPEN on power and ir alone, as before. The pass's first rebuild failed
 electrical on two hold buffers that the new repair put on `test_mode`
 (slew up to 425 ps against 320); the ECO now leaves the hold of paths that
 `test_mode` launches out (a0716ee), since both modes hold it constant, and
-the pass's sign-off passes on it. The top is not yet rebuilt on the new
-partitions.
+the pass's sign-off passes on it. The ninth pass (`runs/ninth_pass.rst`)
+ran the frame's ECO again on those scripts (sign-off OPEN on power and ir
+alone, setup +5.7 ps, hold +8.1 ps) and rebuilt the top from its floorplan
+on the a0716ee pass and that frame (T-8 in `runs/README.rst`): its sign-off
+is OPEN on levels alone (the frame's run), with setup 0.0 ps and hold
++2.1 ps at FF. Flat, T-8 holds at both corners in both modes, and six
+u_pass1 output pins fall up to 2.7 ps short of their hold budget; with
+coupling at its early bound the top's own input paths read -12.0 ps at FF.
+Both go into a second ECO of the top (T-9: a new budget list, and the top's
+own nets at the early bound), which was running when this was written.
 The sign-off runs are
 recorded in `runs/signoff.csv`. The RTL is frozen (below). `signoff/pending`
 lists every open check with its figure.
@@ -74,25 +82,25 @@ SRAM pins rest on the abstract SRAM views and are estimates.
 | worst single period in the workload | no limit | 1,363 (205-byte gradient, as the model predicts) | 36f91ef, same run | known weakness |
 | code coverage, lines / branches | at least 90% / 90% | top 100% / 99.8%, pass and frame 100% / 100% | 3a833af, `--only coverage` (`runs/coverage.rst`) | met |
 | mutants caught, all | 85% (26 of 30) | frame 30, top 26, pass 27 (25 with the top's bench alone, which is what counts at a release) | adb46b6, `--only mutants` (`runs/mutants.rst`) | met, open for a release |
-| routed setup slack at SS, bwt_pass / bwt_frame | at least 0 | +4.6 ps / +1.3 ps (estimate at the SRAM pins); eighth pass +4.6 ps / +3.6 ps | d6ad1fd / 663af12, `signoff run --record`; a0716ee / b24ce19, the same | met |
-| routed hold slack at FF, bwt_pass / bwt_frame | at least 0 | +6.1 ps / +5.5 ps (estimate); eighth pass +6.4 ps / +8.1 ps | d6ad1fd / 663af12, same runs; a0716ee / b24ce19, same runs | met |
-| clock skew within a partition, sign-off | 50 ps (specification 11.2) | pass 53.9 ps, frame 48.7 ps; eighth pass: pass 54.0 ps, frame 50.1 ps | d6ad1fd / 663af12, same runs; a0716ee / b24ce19, same runs | missed by 3.9 ps for the pass; in the eighth pass by 4.0 ps (pass) and 0.1 ps (frame) (the locked limit of 80 ps passes) |
-| static IR drop, partitions | at most 0.5% | pass 0.49% (estimate: SRAM power from the stated macro figures), the same at a0716ee; frame not computed (limit names a macro it lacks) | d6ad1fd and a0716ee, same runs | met for the pass, open for the frame |
-| routing markers after the router | none | pass 0 (the `route_fix` stage took the end-of-line marker at an unread SRAM pin), frame 0, top 0; eighth pass: pass 0 (`route_fix`), frame 0 | d6ad1fd (pass), 663af12 (frame), 36d9d07 (top), a0716ee / b24ce19 (eighth pass), flow `route`, `eco`, `eco_fix` and `route_fix` stages | met |
-| partition clock pins, flat routed | 240 ps, matched within 10 ps | 238.8 to 242.3 ps (spread 3.5 ps) | 36d9d07 top, `make clock-targets` at 36d9d07 (`runs/seventh_pass.rst`) | met |
-| hold buffers | under 10% of cell area | pass 5.3%, frame 4.8%, top 9.2% (with the 45 budget cells); eighth pass: pass 5.4%, frame 5.0% | 36d9d07 top, same run; a0716ee / b24ce19, flow finish reports | met |
-| flat timing, func, SS / FF | no violation | setup 0.0 ps (latch borrowing), hold +9.4 ps at SS and +2.1 ps at FF, +7.9 ps across partition boundaries; every partition pin within its budget at SS, one under 0.05 ps short of its hold budget at FF (u_pass0/dn_blk_data[31], moved by the ECO's routing) | 36d9d07 top, `make flat-timing-all` at 36d9d07 (`runs/seventh_pass.rst`) | met at SS, open at FF (one budget pin) |
-| flat timing, shift, SS / FF | no violation | setup +317.2 / +566.5 ps, hold +22.4 / +5.1 ps, every partition pin within its budget; most flops have no capture edge in shift (`runs/flat_timing.rst`) | 36d9d07 top, same run | open (capture edge) |
-| hold with coupling at its early bound (factor 0), flat at FF | no target (no check times crosstalk) | the top's ECO now repairs hold against the partitions' early views (+2.1 ps there); flat with every level's coupling left out: func -16.6 ps inside each pass (write data into the block-store SRAM), -6.4 ps across a boundary (-14.3 before), 44 budget pins short; shift -8.2 ps inside the frame (`runs/seventh_pass.rst`, section 2) | 36d9d07 top, `make flat-timing FLAT_COUPLING=early` at 36d9d07 | known weakness |
-| hold with coupling at its early bound, each partition alone at FF | no target (as above) | eighth pass, whose partitions' ECO repairs hold at that bound: frame -1.7 ps on 1 endpoint (92, worst -11.7 ps on 663af12), pass -7.5 ps on 5 (25, worst -16.5 ps on d6ad1fd): three input paths and two SRAM enables launched by `test_mode`, which the script still times | b24ce19 frame, a0716ee pass, `scripts/early_hold.tcl` at 4227e65 | known weakness (the pass's input paths) |
-| clock insertion delay, flat | at most 595 ps | 530.9 ps | 36d9d07 top, `make clock-targets` | met |
-| clock skew across the hierarchy, flat | at most 100 ps | 69.4 ps (100.4 in the third pass) | 36d9d07 top, same run | met |
-| SLVT share of cells | at most 25% | pass 7.9%, frame 10.5%, top 4.6%; eighth pass: pass 7.9%, frame 10.4% | d6ad1fd, 663af12 and 36d9d07, flow reports; a0716ee / b24ce19, flow reports | met |
-| four-state reset, scan shift | no unknown control output, every chain shifts | reset: pass on the RTL and on the top's final netlist; scan shift: pass on the final netlists of all three levels | 36d9d07 (top), ca49b08 (partitions), `make reset-sim`, `make reset-sim-gates LEVEL=bwt_top`, `make scan-sim LEVEL=... NETLIST=final.v` | met |
-| sign-off command, bwt_pass | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, setup +4.6 ps, hold +6.1 ps, 0 DRC markers on 36 of 180 windows; rebuilt in the eighth pass: SIGNOFF FAIL at 0a05683 on electrical (11 pins over the 320 ps slew limit, worst 425.2 ps, behind two HB4 hold buffers on `test_mode`), then SIGNOFF PASS at a0716ee: 27 checks pass, setup +4.6 ps, hold +6.4 ps, 0 DRC markers on 36 of 180 windows | d6ad1fd, `signoff run --record` (`runs/seventh_pass.rst`, section 4); 0a05683 and a0716ee, the same (`runs/eighth_pass.rst`, section 4) | met; the top is not yet rebuilt on this pass |
-| sign-off command, bwt_frame | SIGNOFF PASS | OPEN: 25 checks pass; power and ir stop on the misstated macro limit (pending); the same for the eighth pass's frame (setup +3.6 ps, hold +8.1 ps, 0 DRC markers on 36 of 176 windows) | 663af12 databases, run again at 1355846, `signoff run --record` (`runs/fifth_pass.rst`); b24ce19, the same (`runs/eighth_pass.rst`, section 3) | open |
-| sign-off command, bwt_top | SIGNOFF PASS | OPEN: 28 checks pass, setup 0.0 ps, hold +2.1 ps at FF, 0 DRC markers on 364 of the deck's 1,820 windows, no slew over its limit; levels open (the partitions' runs are OPEN) | 36d9d07, `signoff run --record` (`runs/seventh_pass.rst`) | open on the partitions |
-| static IR drop, top | at most 2.5% | 2.24% (worst rail, estimate) | 36d9d07, `signoff run --record` | met |
+| routed setup slack at SS, bwt_pass / bwt_frame | at least 0 | +4.6 ps / +5.7 ps (estimate at the SRAM pins) | a0716ee pass (eighth pass), 49d7c22 frame (ninth pass), `signoff run --record` | met |
+| routed hold slack at FF, bwt_pass / bwt_frame | at least 0 | +6.4 ps / +8.1 ps (estimate) | same runs | met |
+| clock skew within a partition, sign-off | 50 ps (specification 11.2) | pass 54.0 ps, frame 50.1 ps | same runs | missed by 4.0 ps (pass) and 0.1 ps (frame); the locked limit of 80 ps passes |
+| static IR drop, partitions | at most 0.5% | pass 0.49% (estimate: SRAM power from the stated macro figures); frame not computed (the locked limit names a macro it lacks) | same runs | met for the pass, open for the frame |
+| routing markers after the router | none | pass 0 (the `route_fix` stage took the end-of-line marker at an unread SRAM pin), frame 0, top 0 | a0716ee pass, 49d7c22 frame and T-8 top, flow `route`, `eco`, `eco_fix` and `route_fix` stages | met |
+| partition clock pins, flat routed | 240 ps, matched within 10 ps | 233.8 to 237.6 ps (spread 3.8 ps) | T-8 top at 49d7c22, `make clock-targets` (`runs/ninth_pass.rst`, section 3.2) | met |
+| hold buffers | under 10% of cell area | pass 5.4%, frame 5.0%, top 7.2% (with the 45 budget cells) | same run | met |
+| flat timing, func, SS / FF | no violation | setup 0.0 ps (latch borrowing), hold +8.5 ps at SS and +2.1 ps at FF, +29.5 ps across partition boundaries; four u_pass1 output pins at SS and two at FF up to 2.4 ps short of their hold budget | T-8 top, `make flat-timing-all` at 56d2550 (`runs/ninth_pass.rst`, section 3.2) | open (budget pins; in the budget list for T-9) |
+| flat timing, shift, SS / FF | no violation | setup +329.2 / +557.9 ps, hold +23.2 / +3.9 ps, five u_pass1 output pins at SS up to 2.7 ps short of their budget; most flops have no capture edge in shift (`runs/flat_timing.rst`) | T-8 top, same run | open (capture edge, budget pins) |
+| hold with coupling at its early bound (factor 0), flat at FF | no target (no check times crosstalk) | func -12.0 ps on the top's own input paths (`s_axis_tdata` into the ingest buffer's input register), -5.6 ps across a boundary, no path inside a partition below -1.7 ps (-16.6 ps inside each pass in the seventh pass); shift -6.9 ps on the same input paths | T-8 top, `make flat-timing-all FLAT_COUPLING=early` at 56d2550 | known weakness (the top's ECO reads its own nets at that bound from 98d723a) |
+| hold with coupling at its early bound, each partition alone at FF | no target (as above) | frame -1.5 ps on 1 endpoint, pass -7.5 ps on 3 (input paths with a minimum input delay of 0); the paths that `test_mode` launches are left out, as at sign-off | 49d7c22 frame, a0716ee pass, `scripts/early_hold.tcl` at 56d2550 | known weakness (the pass's input paths) |
+| clock insertion delay, flat | at most 595 ps | 534.2 ps | T-8 top, `make clock-targets` | met |
+| clock skew across the hierarchy, flat | at most 100 ps | 76.7 ps | T-8 top, same run | met |
+| SLVT share of cells | at most 25% | pass 7.8%, frame 10.4%, top 4.9% | T-8 top, same run | met |
+| four-state reset, scan shift | no unknown control output, every chain shifts | reset: pass on the RTL and on the top's final netlist; scan shift: pass on the final netlists of all three levels (34,506 strobes at the top, no macro enable in shift) | T-8 top with the a0716ee pass and 49d7c22 frame, `make reset-sim`, `make reset-sim-gates LEVEL=bwt_top NETLIST=final.v`, `make scan-sim-all NETLIST=final.v` | met |
+| sign-off command, bwt_pass | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, setup +4.6 ps, hold +6.4 ps, 0 DRC markers on 36 of 180 windows | a0716ee, `signoff run --record` (`runs/eighth_pass.rst`, section 4; console output `runs/signoff_bwt_pass.log`) | met |
+| sign-off command, bwt_frame | SIGNOFF PASS | OPEN: 25 checks pass; power and ir stop on the misstated macro limit (pending); setup +5.7 ps, hold +8.1 ps, 0 DRC markers on 36 of 176 windows | 49d7c22, `signoff run --record` (`runs/ninth_pass.rst`, section 2; console output `runs/signoff_bwt_frame.log`) | open |
+| sign-off command, bwt_top | SIGNOFF PASS | OPEN: 28 checks pass, setup 0.0 ps, hold +2.1 ps at FF, 0 DRC markers on 364 of the deck's 1,820 windows, no slew over its limit; levels open (the frame's run is OPEN) | T-8 top at 49d7c22, `signoff run --record` (`runs/ninth_pass.rst`, section 3.2) | open on the frame |
+| static IR drop, top | at most 2.5% | 2.24% (worst rail, estimate) | T-8 top, `signoff run --record` | met |
 
 The RTL is frozen at commit 36f91ef. Any later RTL change needs a reason
 from a report, a review or a failing test. One change was made since, in
@@ -121,7 +129,7 @@ sign-off and is needed to judge every level.
 | `make ci` | the CI checks: lock, design, bench, coverage and mutants of every level, the pass flow through global placement, early sign-off of every level, the floorplan check, the model and the bad-input cases of the flat scripts (this is the test command) |
 | `make model` | the reference model against a direct sort on the project's cases, and the cycle model |
 | `make synth` / `make place` | synthesis and placement of every level, into `build/` |
-| `make views-bwt_pass`, `make gds-bwt_top` and the like | a level through the clock tree, routing, the ECO (repairs with incremental routing, then threshold-voltage swaps; a second round `eco_fix` where the level sets `ECO_FIX`; also hold at `fast_early`: at the top the partitions' fast views with coupling at its early bound, in the partitions their own parasitics with coupling at that bound; a second drive repair after the hold repair), a `route_fix` stage where the level sets `ROUTE_FIX` (markers at unread macro pins), fill, GDS and its timing views (slow, typical, fast and fast_early) |
+| `make views-bwt_pass`, `make gds-bwt_top` and the like | a level through the clock tree, routing, the ECO (repairs with incremental routing, then threshold-voltage swaps; a second round `eco_fix` where the level sets `ECO_FIX`; also hold at `fast_early`: at the top the partitions' fast views with coupling at its early bound, in the partitions their own parasitics with coupling at that bound, and at the top its own as well; the hold of paths that `test_mode` launches is left out, since both modes hold it constant), a `route_fix` stage where the level sets `ROUTE_FIX` (markers at unread macro pins), fill, GDS and its timing views (slow, typical, fast and fast_early) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then `clock-targets`, `flat-timing-all`, `reset-sim` and `scan-sim-all` |
 | `make coverage` | the sign-off coverage check of every level |
 | `make clock-targets`, `make flat-timing-all` | the clock targets and flat timing across the routed levels; the partitions' SPEFs are read as `scripts/flat_spef.py` writes them, with coupling grounded; `make flat-timing MODE=func CORNER=fast FLAT_COUPLING=early` leaves every coupling capacitor out (its early bound for hold) |
