@@ -41,6 +41,7 @@ P-7     bwt_pass   route_fix  0a05683   +4.2         0         +6.4         0   
 P-8     bwt_pass   route_fix  a0716ee   +4.6         0         +6.4         0         0      33,602       4,566
 F-6     bwt_frame  eco        49d7c22   +5.7         0         +8.1         0         0      36,394       4,894
 T-8     bwt_top    route      49d7c22   0.0          0         +2.1         0         0      15,900       2,932
+T-9     bwt_top    eco_fix    98d723a   0.0          0         +3.0         0         0      16,234       2,956
 ======  =========  =========  ========  ===========  ========  ===========  ========  =====  ===========  ===============
 
 P-1 is the first placement, timed again with scan_en and test_mode held at 0
@@ -67,9 +68,10 @@ The records are these:
 * ``ninth_pass.rst``: the frame's ECO again on the a0716ee scripts and its
   sign-off run, the top from its floorplan on the a0716ee pass and that
   frame (T-8) with its sign-off run and the flat clock, timing, scan and
-  reset figures, the budget list and the top's own nets at the early
-  bound for its next ECO; ``signoff_bwt_frame.log`` is now the console
-  output of the frame's run there,
+  reset figures, then its ECO again with the new budget list and its own
+  nets at the early bound (T-9), with the same runs on it;
+  ``signoff_bwt_frame.log`` and ``signoff_bwt_top.log`` are the console
+  output of the frame's and T-9's runs there,
 * ``eighth_pass.rst``: every level rebuilt on a new machine from the
   committed files, the partitions' ECO at ``fast_early`` with their own
   coupling at its early bound, the pass's sign-off failing on slew behind

@@ -125,8 +125,8 @@ within 2 ps of their budget to ``flow/bwt_top/eco_budget.txt`` (e0856fd).
 
 With coupling at its early bound in every level (``make flat-timing-all
 FLAT_COUPLING=early``): func hold -12.0 ps at FF, on the top's own input
-paths from ``s_axis_tdata`` into the ingest buffer's input register (five
-below 0, down to -1.8 ps), and -5.6 ps across a boundary
+paths from ``s_axis_tdata`` into the ingest buffer's input register (six
+of the ten worst paths, -12.0 to -1.8 ps), and -5.6 ps across a boundary
 (``u_pass2/dn_blk_data[72]`` into ``pass3_up[166]``); no path inside a
 partition reads below -1.7 ps (the seventh pass: -16.6 ps inside each
 pass). Shift at FF reads -6.9 ps, on the same input paths. The top's ECO
@@ -158,19 +158,96 @@ kept in runs/.
 3.3 The second run (T-9)
 ------------------------
 
-The top's ECO runs again from its routed database on e0856fd and 98d723a
-(``make LEVEL=bwt_top THREADS=7 gds image``), with the 60-pin budget list
-and its own nets read at the early bound in ``fast_early``. Its first
-round read hold -2.3 ps at SS, -4.4 ps at FF and -7.5 ps at ``fast_early``
-(-73.6 ps in all; T-8 read -5.6 ps there with its own nets grounded) and
-inserted 785 hold buffers (451 in T-8) and the 60 budget cells. The run
-had not ended when this was written.
+``make LEVEL=bwt_top THREADS=7 gds image`` ran the top's ECO again from
+T-8's routed database on e0856fd and 98d723a, with the 60-pin budget list
+and the top's own nets read at the early bound in ``fast_early`` (ECO
+3,331 s, ``eco_fix`` 2,453 s, finish 79 s). The first round read hold
+-2.3 ps at SS, -4.4 ps at FF and -7.5 ps at ``fast_early`` (-73.6 ps in
+all; T-8 read -5.6 ps there with its own nets grounded), sized the listed
+clock gate, buffered seven output ports, resized 19 cells and inserted
+three buffers for slew, inserted 785 hold buffers (451 in T-8) and the 60
+budget cells, routed 4,114 nets again (7,454, 768, 402, 9, then 0
+markers) and swapped 65 cells: hold +10.3 ps at SS, -3.0 ps at FF and
+-2.9 ps at ``fast_early``. The second round resized one cell, inserted 25
+hold buffers, routed 330 nets again (1,586, 244, 228, 2, then 0 markers)
+and read hold +10.3 ps at SS, +3.0 ps at FF and +1.4 ps at
+``fast_early``. The finish stage moved the same ten inverters as in T-8
+to the L flavour. Its report: setup 0.0 ps at SS, hold +3.0 ps at FF,
+16,234 cells, 2,955.8 um2 of cells, hold buffers 7.9% and 4.8% SLVT. The
+layout picture is ``runs/bwt_top_final.png``.
+
+3.4 Own checks on T-9
+---------------------
+
+Flat, with the a0716ee pass and the 49d7c22 frame, partition SPEFs read
+with coupling grounded (``make flat-timing-all THREADS=4`` at 95436e5):
+
+============  ==========  =========  =========  ======================  ==========================
+mode, corner  setup ps    hold ps    budget     worst hold across a     other failures
+                                     misses     boundary
+============  ==========  =========  =========  ======================  ==========================
+func, SS      0.0         +10.3      0          +29.2                   none: PASS
+func, FF      0.0         +3.0       0          +7.2                    none: PASS
+shift, SS     +329.1      +24.3      0          \-                      21,561 flops without a
+                                                                        capture edge
+shift, FF     +557.8      +4.4       0          \-                      the same
+============  ==========  =========  =========  ======================  ==========================
+
+Every partition pin is within its budget in both modes at both corners,
+for the first time since the sixth pass. With coupling at its early bound
+in every level (``FLAT_COUPLING=early``): func hold -1.3 ps at FF on three
+paths across a boundary (``u_pass0/dn_blk_data[110]`` into
+``pass1_up[204]``, -0.9 and -0.2 ps), against -12.0 ps on T-8; shift
++2.3 ps at FF (-6.9 ps on T-8). The budget figures at that bound (55 pins
+at SS and 22 at FF in func) measure against budgets set for grounded
+coupling and are not judged.
+
+``make clock-targets``: PASS. Insertion 534.2 ps at SS, skew across the
+hierarchy 76.8 ps, within the partitions 57.5 ps (passes) and 61.6 ps
+(frame), partition pins 233.8 to 237.6 ps at SS (spread 3.7 ps), top
+flops 0.6 ps before the partitions' sink mean at SS. Hold buffers 8.0% of
+the top's cell area, SLVT 4.8%.
+
+``make scan-sim LEVEL=bwt_top NETLIST=final.v``: PASS (34,506 strobes
+through 9 chains, no macro enable in shift). ``make reset-sim-gates
+LEVEL=bwt_top NETLIST=final.v``: PASS (6,370 core_clk and 566 reg_clk
+samples, no control output unknown after reset). The partitions' final
+netlists are those of section 3.2's runs.
+
+``signoff run signoff/bwt_top.toml -j 10 --record`` on T-9 (3,038 s in
+its drc check, console output in ``runs/signoff_bwt_top.log``): SIGNOFF
+OPEN, 28 checks pass, and levels alone is open, on the frame's run. Its
+reason quotes ``signoff/pending`` as it stood when the run started, which
+named T-8; the row now names T-9. Figures (``runs/signoff.csv``):
+
+==========================  ==========================  ==========================
+figure                      T-8                         T-9
+==========================  ==========================  ==========================
+setup slack, func SS        0.0 ps                      0.0 ps
+hold slack, FF              +2.1 ps                     +3.0 ps
+hold slack, SS              +8.5 ps                     +10.3 ps
+setup slack, shift SS       +329.2 ps                   +329.1 ps
+port skew                   26.8 ps                     25.4 ps
+DRC markers                 0 (364 of 1,820 windows)    0 (364 of 1,820 windows)
+static IR drop (estimate)   2.24%                       2.24%
+power (estimate)            358.5 mW                    358.5 mW
+cell area                   2,932.0 um2                 2,956.3 um2
+==========================  ==========================  ==========================
+
+Sign-off's hold at FF equals the flow's final report and flat timing's
+worst path at FF (+3.0 ps). Sign-off times the top on the partitions'
+slow, typical and fast views, each written in a session of its own; the
+fast_early views are the flow's alone. The power and the drop rest on the
+abstract SRAM views and are estimates.
 
 4 Next work
 ===========
 
-* T-9's finish, its flat and clock figures and its sign-off run, then
-  ``make budget-list`` on its flat runs.
+* ``scripts/budget_list.py`` on T-9's flat runs, written outside the
+  repository, adds two pins that stand within 2 ps of their hold budget
+  (``u_frame/dn_ord_data[1]`` 0.8 ps and ``u_frame/dn_ord_data[23]``
+  0.2 ps), none short of it. The committed list is the one that built T-9;
+  ``make budget-list`` adds them for a next ECO of the top.
 * The top's sign-off stays OPEN on levels while the frame's run is OPEN on
   the misstated macro limit of ``signoff/pending``.
 * The pass's three input paths at the early bound (-7.5 ps at

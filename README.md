@@ -62,11 +62,14 @@ ran the frame's ECO again on those scripts (sign-off OPEN on power and ir
 alone, setup +5.7 ps, hold +8.1 ps) and rebuilt the top from its floorplan
 on the a0716ee pass and that frame (T-8 in `runs/README.rst`): its sign-off
 is OPEN on levels alone (the frame's run), with setup 0.0 ps and hold
-+2.1 ps at FF. Flat, T-8 holds at both corners in both modes, and six
++2.1 ps at FF. Flat, T-8 holds at both corners in both modes, and five
 u_pass1 output pins fall up to 2.7 ps short of their hold budget; with
 coupling at its early bound the top's own input paths read -12.0 ps at FF.
-Both go into a second ECO of the top (T-9: a new budget list, and the top's
-own nets at the early bound), which was running when this was written.
+Both went into a second ECO of the top (T-9: a new budget list, and the
+top's own nets at the early bound): flat timing in functional mode now
+passes at both corners with every partition pin within its budget, and at
+the early bound the worst hold reads -1.3 ps. T-9's sign-off is OPEN on
+levels alone, with setup 0.0 ps and hold +3.0 ps at FF.
 The sign-off runs are
 recorded in `runs/signoff.csv`. The RTL is frozen (below). `signoff/pending`
 lists every open check with its figure.
@@ -86,21 +89,21 @@ SRAM pins rest on the abstract SRAM views and are estimates.
 | routed hold slack at FF, bwt_pass / bwt_frame | at least 0 | +6.4 ps / +8.1 ps (estimate) | same runs | met |
 | clock skew within a partition, sign-off | 50 ps (specification 11.2) | pass 54.0 ps, frame 50.1 ps | same runs | missed by 4.0 ps (pass) and 0.1 ps (frame); the locked limit of 80 ps passes |
 | static IR drop, partitions | at most 0.5% | pass 0.49% (estimate: SRAM power from the stated macro figures); frame not computed (the locked limit names a macro it lacks) | same runs | met for the pass, open for the frame |
-| routing markers after the router | none | pass 0 (the `route_fix` stage took the end-of-line marker at an unread SRAM pin), frame 0, top 0 | a0716ee pass, 49d7c22 frame and T-8 top, flow `route`, `eco`, `eco_fix` and `route_fix` stages | met |
-| partition clock pins, flat routed | 240 ps, matched within 10 ps | 233.8 to 237.6 ps (spread 3.8 ps) | T-8 top at 49d7c22, `make clock-targets` (`runs/ninth_pass.rst`, section 3.2) | met |
-| hold buffers | under 10% of cell area | pass 5.4%, frame 5.0%, top 7.2% (with the 45 budget cells) | same run | met |
-| flat timing, func, SS / FF | no violation | setup 0.0 ps (latch borrowing), hold +8.5 ps at SS and +2.1 ps at FF, +29.5 ps across partition boundaries; four u_pass1 output pins at SS and two at FF up to 2.4 ps short of their hold budget | T-8 top, `make flat-timing-all` at 56d2550 (`runs/ninth_pass.rst`, section 3.2) | open (budget pins; in the budget list for T-9) |
-| flat timing, shift, SS / FF | no violation | setup +329.2 / +557.9 ps, hold +23.2 / +3.9 ps, five u_pass1 output pins at SS up to 2.7 ps short of their budget; most flops have no capture edge in shift (`runs/flat_timing.rst`) | T-8 top, same run | open (capture edge, budget pins) |
-| hold with coupling at its early bound (factor 0), flat at FF | no target (no check times crosstalk) | func -12.0 ps on the top's own input paths (`s_axis_tdata` into the ingest buffer's input register), -5.6 ps across a boundary, no path inside a partition below -1.7 ps (-16.6 ps inside each pass in the seventh pass); shift -6.9 ps on the same input paths | T-8 top, `make flat-timing-all FLAT_COUPLING=early` at 56d2550 | known weakness (the top's ECO reads its own nets at that bound from 98d723a) |
+| routing markers after the router | none | pass 0 (the `route_fix` stage took the end-of-line marker at an unread SRAM pin), frame 0, top 0 | a0716ee pass, 49d7c22 frame and T-9 top, flow `route`, `eco`, `eco_fix` and `route_fix` stages | met |
+| partition clock pins, flat routed | 240 ps, matched within 10 ps | 233.8 to 237.6 ps (spread 3.7 ps) | T-9 top (ECO at 98d723a), `make clock-targets` at 95436e5 (`runs/ninth_pass.rst`, section 3.4) | met |
+| hold buffers | under 10% of cell area | pass 5.4%, frame 5.0%, top 8.0% (with the 60 budget cells) | same run | met |
+| flat timing, func, SS / FF | no violation | setup 0.0 ps (latch borrowing), hold +10.3 ps at SS and +3.0 ps at FF, +29.2 / +7.2 ps across partition boundaries, every partition pin within its budget | T-9 top, `make flat-timing-all` at 95436e5 (`runs/ninth_pass.rst`, section 3.4) | met |
+| flat timing, shift, SS / FF | no violation | setup +329.1 / +557.8 ps, hold +24.3 / +4.4 ps, every partition pin within its budget; most flops have no capture edge in shift (`runs/flat_timing.rst`) | T-9 top, same run | open (capture edge) |
+| hold with coupling at its early bound (factor 0), flat at FF | no target (no check times crosstalk) | func -1.3 ps on three paths across a boundary (`u_pass0/dn_blk_data[110]` into `pass1_up[204]`), no path inside a partition or the top below 0 (T-8: -12.0 ps on the top's own input paths; the seventh pass: -16.6 ps inside each pass); shift +2.3 ps | T-9 top, `make flat-timing-all FLAT_COUPLING=early` at 95436e5 | known weakness (1.3 ps) |
 | hold with coupling at its early bound, each partition alone at FF | no target (as above) | frame -1.5 ps on 1 endpoint, pass -7.5 ps on 3 (input paths with a minimum input delay of 0); the paths that `test_mode` launches are left out, as at sign-off | 49d7c22 frame, a0716ee pass, `scripts/early_hold.tcl` at 56d2550 | known weakness (the pass's input paths) |
-| clock insertion delay, flat | at most 595 ps | 534.2 ps | T-8 top, `make clock-targets` | met |
-| clock skew across the hierarchy, flat | at most 100 ps | 76.7 ps | T-8 top, same run | met |
-| SLVT share of cells | at most 25% | pass 7.8%, frame 10.4%, top 4.9% | T-8 top, same run | met |
-| four-state reset, scan shift | no unknown control output, every chain shifts | reset: pass on the RTL and on the top's final netlist; scan shift: pass on the final netlists of all three levels (34,506 strobes at the top, no macro enable in shift) | T-8 top with the a0716ee pass and 49d7c22 frame, `make reset-sim`, `make reset-sim-gates LEVEL=bwt_top NETLIST=final.v`, `make scan-sim-all NETLIST=final.v` | met |
+| clock insertion delay, flat | at most 595 ps | 534.2 ps | T-9 top, `make clock-targets` | met |
+| clock skew across the hierarchy, flat | at most 100 ps | 76.8 ps | T-9 top, same run | met |
+| SLVT share of cells | at most 25% | pass 7.8%, frame 10.4%, top 4.8% | T-9 top, same run | met |
+| four-state reset, scan shift | no unknown control output, every chain shifts | reset: pass on the RTL and on the top's final netlist; scan shift: pass on the final netlists of all three levels (34,506 strobes at the top, no macro enable in shift) | T-9 top with the a0716ee pass and 49d7c22 frame (the partitions' netlists also on their own with T-8's run), `make reset-sim`, `make reset-sim-gates LEVEL=bwt_top NETLIST=final.v`, `make scan-sim LEVEL=... NETLIST=final.v` | met |
 | sign-off command, bwt_pass | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, setup +4.6 ps, hold +6.4 ps, 0 DRC markers on 36 of 180 windows | a0716ee, `signoff run --record` (`runs/eighth_pass.rst`, section 4; console output `runs/signoff_bwt_pass.log`) | met |
 | sign-off command, bwt_frame | SIGNOFF PASS | OPEN: 25 checks pass; power and ir stop on the misstated macro limit (pending); setup +5.7 ps, hold +8.1 ps, 0 DRC markers on 36 of 176 windows | 49d7c22, `signoff run --record` (`runs/ninth_pass.rst`, section 2; console output `runs/signoff_bwt_frame.log`) | open |
-| sign-off command, bwt_top | SIGNOFF PASS | OPEN: 28 checks pass, setup 0.0 ps, hold +2.1 ps at FF, 0 DRC markers on 364 of the deck's 1,820 windows, no slew over its limit; levels open (the frame's run is OPEN) | T-8 top at 49d7c22, `signoff run --record` (`runs/ninth_pass.rst`, section 3.2) | open on the frame |
-| static IR drop, top | at most 2.5% | 2.24% (worst rail, estimate) | T-8 top, `signoff run --record` | met |
+| sign-off command, bwt_top | SIGNOFF PASS | OPEN: 28 checks pass, setup 0.0 ps, hold +3.0 ps at FF, 0 DRC markers on 364 of the deck's 1,820 windows, no slew over its limit; levels open (the frame's run is OPEN) | T-9 top (ECO at 98d723a), `signoff run --record` (`runs/ninth_pass.rst`, section 3.4; console output `runs/signoff_bwt_top.log`) | open on the frame |
+| static IR drop, top | at most 2.5% | 2.24% (worst rail, estimate) | T-9 top, `signoff run --record` | met |
 
 The RTL is frozen at commit 36f91ef. Any later RTL change needs a reason
 from a report, a review or a failing test. One change was made since, in
