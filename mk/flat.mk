@@ -121,6 +121,13 @@ flat-timing-cases:
 	@grep -q "^flat-timing: FAIL 1 cells are not linked" $(FLAT_CASE_DIR)/unlinked/timing_func_slow.log
 	@echo "flat-timing-cases: the tight budget and the unlinked flop fail, as they must"
 
+# The kit's clock gate and one flop behind it, timed with SE free, held at 1,
+# and held at 1 but unknown at the gate, as the flat script sets it in shift.
+.PHONY: clock-gate-probe
+clock-gate-probe: | $(LIB_FILES)
+	$(call flat_run,$(FLAT_DIR)/clock_gate_probe.log,\
+	  PROBE_LIBS="$(foreach lib,$(LIB_FILES),$(if $(findstring _SEQ_LVT_,$(lib)),$(lib)))" $(RUN_STA) scripts/clock_gate_probe.tcl)
+
 # The SPEF conversion: the good case must give the expected file, grounded
 # and left out (--early), the bad
 # case (a coupling capacitor with no node on the net that lists it) must

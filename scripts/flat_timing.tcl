@@ -246,6 +246,25 @@ set ::clock_tree_built 1
 read_sdc [need_file constraints/bwt_top.$mode.sdc]
 set period [get_property [get_clocks core_clk] period]
 
+# Clock gates in shift
+# With SE at a constant 1 the timer enables the kit's conditional CLK to GCLK
+# arc, which has only a fall edge, and disables the rise arc beside it, so
+# every flop behind a gate loses its capture edge. SE is set unknown at each
+# gate, which leaves both arcs, and scan_en stays constant everywhere else.
+if {$mode eq "shift"} {
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  if {![llength $gates]} {
+    stop "shift mode finds no clock gate"
+  }
+  set gate_enables [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+  if {[llength $gate_enables] != [llength $gates]} {
+    stop "[llength $gates] clock gates have [llength $gate_enables] SE pins"
+  }
+  suppress_msg 1521
+  set_logic_dc $gate_enables
+  puts "flat-timing: SE unknown at [llength $gate_enables] clock gates"
+}
+
 # ============================================================================
 # Slack
 # ============================================================================
@@ -367,9 +386,7 @@ foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
   }
 }
 
-
-# With scan_en held at 1 the kit's clock gate model passes only the falling
-# clock edge, so the flops behind every gate lose their capture edge.
+# Unclocked flops
 if {[llength $unclocked]} {
   fail "[llength $unclocked] flops get no rising core_clk edge, first [lindex $unclocked 0]"
 }
