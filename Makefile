@@ -328,6 +328,16 @@ $(LEVEL_DIR)/$(LEVEL).lef: $(LEVEL_DIR)/views.inputs
 $(LEVEL_DIR)/$(LEVEL)_fast_early.lib: $(LEVEL_DIR)/views.inputs
 	$(call run_logged,views_fast_early,STAGE_CORNERS=fast VIEW_EARLY=1 SDC_MODEL_VIEW=1 $(RUN_OPENROAD) flow/common/views.tcl)
 
+# Hand-off files: the port budgets that the constraints set, and the clock
+# latency at every corner, from the routed database
+HANDOFF_LIBS    = $(MACRO_LIB_FILES) $(MACRO_FAST_LIB_FILES) $(MACRO_TYPICAL_LIB_FILES)
+
+$(LEVEL_DIR)/handoff.inputs: $(LEVEL_DIR)/final.odb FORCE
+	$(call input_list,$< $(LEVEL_DIR)/final.spef flow/common/handoff.tcl flow/common/setup.tcl $(FUNC_SDC) $(HANDOFF_LIBS),)
+
+$(LEVEL_DIR)/$(DESIGN_TOP).latency: $(LEVEL_DIR)/handoff.inputs
+	$(call run_logged,handoff,STAGE_CORNERS="slow typical fast" $(RUN_OPENROAD) flow/common/handoff.tcl)
+
 # The layout picture needs no display.
 IMAGE_RESOLUTION ?= 0.15
 
@@ -352,7 +362,7 @@ check_floorplan: $(LEVEL_DIR)/$(CHECK_STAGE).odb
 script:
 	$(RUN_OPENROAD) $(SCRIPT)
 
-.PHONY: synth floorplan global_place place abstract image cts grt route eco eco_fix route_fix final gds views
+.PHONY: synth floorplan global_place place abstract image cts grt route eco eco_fix route_fix final gds views handoff
 image: $(LEVEL_DIR)/$(IMAGE_STAGE).png
 synth: $(LEVEL_DIR)/synth.v
 floorplan: $(LEVEL_DIR)/floorplan.odb
@@ -368,6 +378,7 @@ route_fix: $(LEVEL_DIR)/route_fix.odb
 final: $(LEVEL_DIR)/final.odb
 gds: $(LEVEL_DIR)/final.gds
 views: $(LEVEL_DIR)/$(LEVEL).lef $(LEVEL_DIR)/$(LEVEL)_fast_early.lib
+handoff: $(LEVEL_DIR)/$(DESIGN_TOP).latency
 
 endif
 
@@ -429,6 +440,19 @@ gds-%:
 
 views-%:
 	@$(MAKE) --no-print-directory LEVEL=$* views
+
+handoff-%:
+	@$(MAKE) --no-print-directory LEVEL=$* handoff
+
+# Constraints without a port delay must stop the hand-off script before it
+# writes anything. The case runs on the routed pass.
+.PHONY: handoff-cases
+handoff-cases:
+	@mkdir -p $(BUILD)
+	@! $(MAKE) --no-print-directory LEVEL=bwt_pass script SCRIPT=flow/common/handoff.tcl \
+	  FUNC_SDC=tests/cases/handoff_no_budget.sdc > $(BUILD)/handoff_no_budget.log 2>&1
+	@grep -q "handoff: the constraints set no port delay" $(BUILD)/handoff_no_budget.log
+	@echo "handoff-cases: constraints without a port delay fail, as they must"
 
 check-floorplan-%:
 	@$(MAKE) --no-print-directory LEVEL=$* check_floorplan
@@ -509,6 +533,7 @@ ci:
 signoff:
 	@$(MAKE) --no-print-directory gds-bwt_pass gds-bwt_frame views-bwt_pass views-bwt_frame
 	@$(MAKE) --no-print-directory gds-bwt_top
+	@$(MAKE) --no-print-directory handoff-bwt_pass handoff-bwt_frame handoff-bwt_top
 	@failed=0; \
 	for level in $(PARTITIONS) bwt_top; do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || failed=1; \
