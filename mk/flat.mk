@@ -121,12 +121,17 @@ flat-timing-cases:
 	@grep -q "^flat-timing: FAIL 1 cells are not linked" $(FLAT_CASE_DIR)/unlinked/timing_func_slow.log
 	@echo "flat-timing-cases: the tight budget and the unlinked flop fail, as they must"
 
-# The kit's clock gate and one flop behind it, timed with SE free, held at 1,
-# and held at 1 but unknown at the gate, as the flat script sets it in shift.
+# The kit's clock gate in shift: registers without a capture edge with SE
+# free, held at 1, and held at 1 but unknown at every gate, as the flat
+# script sets it. Without PROBE_LEVEL a case of one gate and one flop is
+# timed, with it that level's final netlist under its shift constraints.
+PROBE_LEVEL    ?=
+PROBE_VIEWS     = $(if $(filter bwt_top,$(PROBE_LEVEL)),$(foreach partition,$(FLAT_PARTITIONS),$(FLAT_BUILD)/$(partition)/$(partition)_slow.lib),$(if $(PROBE_LEVEL),$(SRAM_LIB_FILES)))
 .PHONY: clock-gate-probe
 clock-gate-probe: | $(LIB_FILES)
-	$(call flat_run,$(FLAT_DIR)/clock_gate_probe.log,\
-	  PROBE_LIBS="$(foreach lib,$(LIB_FILES),$(if $(findstring _SEQ_LVT_,$(lib)),$(lib)))" $(RUN_STA) scripts/clock_gate_probe.tcl)
+	$(call flat_run,$(FLAT_DIR)/clock_gate_probe$(if $(PROBE_LEVEL),_$(PROBE_LEVEL)).log,\
+	  PROBE_LEVEL=$(PROBE_LEVEL) PROBE_LIBS="$(if $(PROBE_LEVEL),$(LIB_FILES) $(PROBE_VIEWS),$(foreach lib,$(LIB_FILES),$(if $(findstring _SEQ_LVT_,$(lib)),$(lib))))" \
+	  $(RUN_STA) scripts/clock_gate_probe.tcl)
 
 # The SPEF conversion: the good case must give the expected file, grounded
 # and left out (--early), the bad

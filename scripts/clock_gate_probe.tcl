@@ -2,48 +2,107 @@
 # clock_gate_probe.tcl: capture edge behind the kit's clock gate
 # ----------------------------------------------------------------------------
 
-# Liberty and netlist
-if {![info exists ::env(PROBE_LIBS)] || [string trim $::env(PROBE_LIBS)] eq ""} {
-  puts "clock-gate-probe: FAIL no Liberty file is named"
+proc stop {message} {
+  puts "clock-gate-probe: FAIL $message"
   exit 1
 }
+
+# Liberty and netlist
+# Without PROBE_LEVEL the case of one gate and one flop is read, with it
+# that level's final netlist and its shift constraints.
+if {![info exists ::env(PROBE_LIBS)] || [string trim $::env(PROBE_LIBS)] eq ""} {
+  stop "no Liberty file is named"
+}
+set level [expr {[info exists ::env(PROBE_LEVEL)] ? $::env(PROBE_LEVEL) : ""}]
+suppress_msg 1212 1140
 foreach lib $::env(PROBE_LIBS) {
+  if {![file exists $lib]} {
+    stop "$lib does not exist"
+  }
   read_liberty $lib
 }
-read_verilog tests/cases/clock_gate_shift.v
-if {![link_design clock_gate_shift]} {
-  puts "clock-gate-probe: FAIL the case does not link"
-  exit 1
+if {$level eq ""} {
+  read_verilog tests/cases/clock_gate_shift.v
+  set top clock_gate_shift
+} else {
+  set netlist $::env(FLAT_BUILD)/$level/final.v
+  if {![file exists $netlist]} {
+    stop "$netlist does not exist"
+  }
+  read_verilog $netlist
+  set top $level
+}
+if {![link_design $top]} {
+  stop "$top does not link"
 }
 
 # Constraints
-create_clock -name core_clk -period 10000 [get_ports clock]
-set_propagated_clock [all_clocks]
-set_input_delay 0 -clock core_clk [get_ports {enable data}]
-set_output_delay 0 -clock core_clk [get_ports result]
-
-# Capture edge at the flop
-proc timed {} {
-  return [llength [find_timing_paths -to [get_pins u_flop/D] -path_delay min]]
+if {$level eq ""} {
+  create_clock -name core_clk -period 10000 [get_ports clock]
+  set_propagated_clock [all_clocks]
+  set_input_delay 0 -clock core_clk [get_ports {enable data}]
+  set_output_delay 0 -clock core_clk [get_ports result]
+} else {
+  set ::clock_tree_built 1
+  read_sdc constraints/$level.shift.sdc
 }
 
-set free [timed]
-set_case_analysis 1 [get_ports scan_en]
-set held [timed]
-suppress_msg 1521
-set_logic_dc [get_pins u_icg/SE]
-set unknown [timed]
+# Register clock pins without a rising clock edge
+# The case's one flop counts as the register. Clock gates and macros are no
+# registers here.
+proc unclocked {} {
+  sta::worst_slack_cmd max
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set ref [get_property [$pin instance] ref_name]
+    if {[string match ICG* $ref] || ![string match *_ASAP7_* $ref]} {
+      continue
+    }
+    set found 0
+    if {[dict size [::clock_arrival::edges [lindex [$pin vertices] 0] rise min]]} {
+      set found 1
+    }
+    if {!$found} {
+      lappend pins $pin
+    }
+  }
+  return [llength $pins]
+}
 
-set words {0 "no capture edge" 1 "timed"}
-puts "clock-gate-probe: SE free: [dict get $words $free]"
-puts "clock-gate-probe: SE held at 1: [dict get $words $held]"
-puts "clock-gate-probe: SE held at 1, unknown at the gate: [dict get $words $unknown]"
-if {!$free || !$unknown} {
-  puts "clock-gate-probe: FAIL the flop behind the gate is not timed with SE free or unknown"
-  exit 1
+source /opt/signoff/sdc.tcl
+set registers 0
+foreach pin [all_registers -clock_pins] {
+  set ref [get_property [$pin instance] ref_name]
+  if {![string match ICG* $ref] && [string match *_ASAP7_* $ref]} {
+    incr registers
+  }
+}
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+if {!$registers || ![llength $gates]} {
+  stop "$top has $registers registers and [llength $gates] clock gates"
+}
+
+set free ""
+if {$level eq ""} {
+  set free [unclocked]
+  set_case_analysis 1 [get_ports scan_en]
+}
+set held [unclocked]
+suppress_msg 1521
+set_logic_dc [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+set unknown [unclocked]
+
+puts "clock-gate-probe: $top, $registers registers, [llength $gates] clock gates"
+if {$free ne ""} {
+  puts "clock-gate-probe: SE free: $free registers without a capture edge"
+}
+puts "clock-gate-probe: SE held at 1: $held registers without a capture edge"
+puts "clock-gate-probe: SE held at 1, unknown at every gate: $unknown registers without a capture edge"
+if {$unknown || ($free ne "" && $free)} {
+  stop "registers stay without a capture edge with SE free or unknown"
 }
 if {$held} {
-  puts "clock-gate-probe: PASS, the timer keeps the capture edge with SE constant"
+  puts "clock-gate-probe: PASS, the timer drops the capture edge behind the gates with SE constant, and SE unknown at the gates restores it"
 } else {
-  puts "clock-gate-probe: PASS, the timer drops the capture edge with SE constant, and SE unknown at the gate restores it"
+  puts "clock-gate-probe: PASS, the timer keeps the capture edge with SE constant"
 }
