@@ -380,6 +380,15 @@ gds: $(LEVEL_DIR)/final.gds
 views: $(LEVEL_DIR)/$(LEVEL).lef $(LEVEL_DIR)/$(LEVEL)_fast_early.lib
 handoff: $(LEVEL_DIR)/$(DESIGN_TOP).latency
 
+# Thread counts
+# A placement, tree, routing or ECO stage repeats exactly only at the thread
+# count that it ran with, so a level pins the counts of its runs of record:
+# STAGE_THREADS for every stage, THREADS_<stage> for a stage that ran apart.
+# They take precedence over THREADS, which sets the rest.
+PINNED_STAGES   = floorplan global_place place cts grt route eco eco_fix route_fix final
+$(foreach stage,$(PINNED_STAGES),$(if $(or $(THREADS_$(stage)),$(STAGE_THREADS)),\
+  $(eval $(LEVEL_DIR)/$(stage).odb: private override THREADS = $(or $(THREADS_$(stage)),$(STAGE_THREADS)))))
+
 endif
 
 # ----------------------------------------------------------------------------

@@ -34,3 +34,9 @@ IMAGE_RESOLUTION = 0.2
 # grounded.
 ECO_CORNERS      = slow fast fast_early
 ECO_EARLY_OWN    = 1
+
+# Thread counts of the runs of record (49d7c22): stages to the route at 7,
+# the ECO and finish at 14
+STAGE_THREADS     = 7
+THREADS_eco       = 14
+THREADS_final     = 14

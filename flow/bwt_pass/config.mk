@@ -49,3 +49,10 @@ ECO_EARLY_OWN    = 1
 # it had not touched, in the fourth and eighth passes (52 minutes each
 # time); its net is routed afresh from the start.
 ECO_REROUTE_PINS = u_bucket.entry\[684\]$$_DFF_P_/SI
+
+# Thread counts of the runs of record (a0716ee): stages to the route at 8,
+# the ECO, route_fix and finish at 14
+STAGE_THREADS     = 8
+THREADS_eco       = 14
+THREADS_route_fix = 14
+THREADS_final     = 14

@@ -92,3 +92,10 @@ ECO_EARLY_OWN    = 1
 # D pin, which it had not touched, and was clean on the retry with its net
 # rerouted (26 minutes each time); the round routes it afresh from the start.
 ECO_FIX_REROUTE_PINS = u_ingest_buffer.g_ring\[0\].entry\[46\]$$_DFF_P_/D
+
+# Thread counts of the runs of record (T-9): stages to the route at 10, both
+# ECO rounds and finish at 7
+STAGE_THREADS     = 10
+THREADS_eco       = 7
+THREADS_eco_fix   = 7
+THREADS_final     = 7
