@@ -541,7 +541,7 @@ ci:
 .PHONY: signoff
 signoff:
 	@$(MAKE) --no-print-directory gds-bwt_pass gds-bwt_frame views-bwt_pass views-bwt_frame
-	@$(MAKE) --no-print-directory gds-bwt_top
+	@$(MAKE) --no-print-directory gds-bwt_top views-bwt_top
 	@$(MAKE) --no-print-directory handoff-bwt_pass handoff-bwt_frame handoff-bwt_top
 	@failed=0; \
 	for level in $(PARTITIONS) bwt_top; do \

@@ -35,10 +35,16 @@ reg_*        reg_clk     4 ns                   4 ns
 all (shift)  both        4 ns                   4 ns
 ===========  ==========  =====================  =====================
 
-The mean register arrival after the clock tree is measured on the routed block at
-each corner and is handed over with the timing views. It is not measured yet,
-because the block is not yet routed. The clock budget of the plan puts it at
-about 510 ps at the slow corner (240 ps to each partition pin and 270 ps inside).
+The mean register arrival is measured on the routed block at each corner and is
+handed over in ``bwt_top.latency`` (section 5). The table gives it for the
+routed top of record (T-9), from the clock port.
+
+=========  ========  ========  ========
+clock      SS        TT        FF
+=========  ========  ========  ========
+core_clk   491.8 ps  372.8 ps  302.6 ps
+reg_clk    78.7 ps   57.0 ps   40.6 ps
+=========  ========  ========  ========
 
 3 Resets and start-up
 =====================
@@ -61,11 +67,75 @@ and chain 8 holds the ``reg_clk`` registers. With ``test_mode`` at 1 no memory i
 written or read. A core reset must follow every test session, so that the seed
 is written again before functional traffic.
 
+The clock gates are the kit's ``ICGx1``. With ``scan_en`` held at 1, OpenSTA
+(also inside OpenROAD) takes the gate's conditional clock arc, which has a fall
+edge only, and drops its rising edge, so on the kit's views the flops behind
+the gates are not timed in shift. A shift analysis with that timer must either
+read views whose conditional arc is made unconditional, as the sign-off command
+does, or leave ``SE`` unknown at every gate (``set_logic_dc`` on the gates'
+``SE`` pins), as the block's own flat timing does. The shift constraints as
+delivered hold ``scan_en`` at 1 and leave the gates alone.
+
 5 Deliverables
 ==============
 
-``make`` builds the views that integration takes from the routed block: GDS, LEF,
-Liberty for each corner, the netlist, SPEF and the SDC of each mode. The same
-views of the frame and the pass partition, with their port budgets and clock
-latency files, come from their own builds. The flow ends at placement in this
-release, so the routed views are not built yet.
+``make signoff`` builds every level from the committed files and runs its
+checks. The table lists the views that integration takes from each level's
+build folder (``build/LEVEL``).
+
+=====================================  ================================================
+file                                   content
+=====================================  ================================================
+``final.gds``                          layout, with the partitions' GDS at the top
+``LEVEL.lef``                          abstract (``make views-LEVEL``)
+``LEVEL_slow.lib``, ``_typical``,      timing model at each corner, each written in a
+``_fast``                              session of its own
+``final.v``, ``final.spef``            netlist and extracted parasitics
+``constraints/LEVEL.MODE.sdc``         constraints of the functional and shift modes
+``LEVEL.budget``                       every port's delay budget, in ps from the mean
+                                       register arrival (``make handoff-LEVEL``)
+``LEVEL.latency``                      clock arrival at the registers and macro clock
+                                       pins at SS, TT and FF (``make handoff-LEVEL``)
+=====================================  ================================================
+
+The partitions also write a fast view with coupling at its early bound
+(``LEVEL_fast_early.lib``) for the top's ECO. The budget and latency files of
+the runs of record are kept in ``runs/handoff``.
+
+The top's abstract is a rectangle of 510.084 by 340.2 um whose obstructions
+cover the notch too, because the kit's technology LEF defines no overlap layer
+for a rectilinear outline. The notch that is left to the entropy coder must be
+taken from the DEF or GDS outline.
+
+6 Clock and hold
+================
+
+The core clock enters at the middle of the south edge and runs as a trunk to a
+hub, then as an H-tree along the spine to the five partition pins, which it
+reaches at the same time. Each partition builds its own tree from its pin, with
+the SRAM clock pins on the register tree, and the top's own flops are delayed to
+the partitions' mean sink arrival. Hold is repaired in each partition against
+its port budgets, and at the top on the partitions' fast views. The table gives
+the figures of the runs of record (a0716ee pass, 49d7c22 frame, T-9 top), at SS
+unless stated. Figures at the SRAM pins rest on the abstract SRAM views and are
+estimates.
+
+==========================================  ==========================  ============
+figure                                      measured                    limit
+==========================================  ==========================  ============
+insertion delay, flat                       534.2 ps                    595 ps
+skew across the hierarchy, flat             76.8 ps                     100 ps
+skew within a partition, flat               57.5 ps (pass), 61.6 ps     80 ps
+                                            (frame)
+partition clock pins                        233.8 to 237.6 ps           240 ± 10 ps
+hold slack at FF, sign-off                  pass +6.4 ps, frame         0
+                                            +8.1 ps, top +3.0 ps
+hold slack, flat, functional, SS / FF       +10.3 / +3.0 ps             0
+hold slack, flat, shift, SS / FF            +10.3 / +3.0 ps             0
+hold buffers, share of cell area            pass 5.4%, frame 5.0%,      under 10%
+                                            top 8.0%
+==========================================  ==========================  ============
+
+With every coupling capacitor at its early bound (a neighbour switching the
+same way), flat hold reads -1.3 ps at FF on three paths from a pass output flop
+to the next pass's station at the top. No limit binds there.

@@ -22,7 +22,8 @@ FLAT_SPEFS      = $(foreach partition,$(FLAT_PARTITIONS),$(FLAT_SPEF_DIR)/$(part
 
 .SECONDARY: $(FLAT_SPEFS:.spef=.inputs)
 
-export FLAT_BUILD SRAM_LIB_FILES SRAM_LEF_FILES CLOCK_DIR FLAT_SPEF_DIR FLAT_COUPLING
+FLAT_PATHS     ?=
+export FLAT_BUILD SRAM_LIB_FILES SRAM_LEF_FILES CLOCK_DIR FLAT_SPEF_DIR FLAT_COUPLING FLAT_PATHS
 
 # ----------------------------------------------------------------------------
 # Partition SPEFs for the flat sessions

@@ -65,6 +65,12 @@ bwt_top    13     10         178           104    \-
 
 The records are these:
 
+* ``tenth_pass.rst``: the flat shift sessions with ``SE`` unknown at the
+  clock gates and the probe of the kit's gate view, the hand-off files and
+  the top's views, the partitions' views set beside flat timing for hold
+  across a boundary, the pinned thread counts and a repeat of T-9's ECO;
+  ``handoff/`` holds the budget and latency files of the runs of record,
+  written by ``flow/common/handoff.tcl``,
 * ``ninth_pass.rst``: the frame's ECO again on the a0716ee scripts and its
   sign-off run, the top from its floorplan on the a0716ee pass and that
   frame (T-8) with its sign-off run and the flat clock, timing, scan and

@@ -320,6 +320,23 @@ foreach {side label} {max setup min hold} {
     -fields {slew cap fanout} -digits 1 > $reports/${label}_worst.txt
 }
 
+# Named endpoints
+# FLAT_PATHS may name endpoints whose worst paths are written in full, to
+# set beside the same paths timed on the partitions' views.
+if {[info exists ::env(FLAT_PATHS)] && [string trim $::env(FLAT_PATHS)] ne ""} {
+  close [open $reports/named_paths.txt w]
+  foreach name $::env(FLAT_PATHS) {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      stop "FLAT_PATHS names no pin $name"
+    }
+    foreach side {max min} {
+      report_checks -to $pin -path_delay $side -format full_clock_expanded -digits 1 >> $reports/named_paths.txt
+    }
+  }
+  puts "flat-timing: [llength $::env(FLAT_PATHS)] named endpoints in $reports/named_paths.txt"
+}
+
 # Boundary paths
 # Every path through a data pin of a partition instance crosses at least
 # one boundary.

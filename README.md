@@ -69,7 +69,18 @@ Both went into a second ECO of the top (T-9: a new budget list, and the
 top's own nets at the early bound): flat timing in functional mode now
 passes at both corners with every partition pin within its budget, and at
 the early bound the worst hold reads -1.3 ps. T-9's sign-off is OPEN on
-levels alone, with setup 0.0 ps and hold +3.0 ps at FF.
+levels alone, with setup 0.0 ps and hold +3.0 ps at FF. The tenth pass
+(`runs/tenth_pass.rst`) changed no database: the flat shift sessions, which
+read the kit's clock gate view and lost the capture edge of 21,561 flops,
+now leave `SE` unknown at every gate and pass at both corners with every
+flop timed (the sign-off command times them on its own copy of the views);
+a hand-off stage writes each level's port budget and clock latency files,
+and `make signoff` also builds the top's LEF and Liberty; each level pins
+the thread counts of its runs of record. Set beside flat timing on one
+path across a boundary, the partitions' views read hold 6.5 ps optimistic
+with coupling grounded and 44.9 ps at its early bound, since their
+clock-to-output arcs carry the latest arrival, so flat timing stays the
+judge of that hold.
 The sign-off runs are
 recorded in `runs/signoff.csv`. The RTL is frozen (below). `signoff/pending`
 lists every open check with its figure.
@@ -93,8 +104,10 @@ SRAM pins rest on the abstract SRAM views and are estimates.
 | partition clock pins, flat routed | 240 ps, matched within 10 ps | 233.8 to 237.6 ps (spread 3.7 ps) | T-9 top (ECO at 98d723a), `make clock-targets` at 95436e5 (`runs/ninth_pass.rst`, section 3.4) | met |
 | hold buffers | under 10% of cell area | pass 5.4%, frame 5.0%, top 8.0% (with the 60 budget cells) | same run | met |
 | flat timing, func, SS / FF | no violation | setup 0.0 ps (latch borrowing), hold +10.3 ps at SS and +3.0 ps at FF, +29.2 / +7.2 ps across partition boundaries, every partition pin within its budget | T-9 top, `make flat-timing-all` at 95436e5 (`runs/ninth_pass.rst`, section 3.4) | met |
-| flat timing, shift, SS / FF | no violation | setup +329.1 / +557.8 ps, hold +24.3 / +4.4 ps, every partition pin within its budget; most flops have no capture edge in shift (`runs/flat_timing.rst`) | T-9 top, same run | open (capture edge) |
-| hold with coupling at its early bound (factor 0), flat at FF | no target (no check times crosstalk) | func -1.3 ps on three paths across a boundary (`u_pass0/dn_blk_data[110]` into `pass1_up[204]`), no path inside a partition or the top below 0 (T-8: -12.0 ps on the top's own input paths; the seventh pass: -16.6 ps inside each pass); shift +2.3 ps | T-9 top, `make flat-timing-all FLAT_COUPLING=early` at 95436e5 | known weakness (1.3 ps) |
+| flat timing, shift, SS / FF | no violation | setup +329.1 / +557.8 ps, hold +10.3 / +3.0 ps, every flop timed (`SE` unknown at the 1,346 clock gates), every partition pin within its budget | T-9 top, `make flat-timing MODE=shift CORNER=slow` and `CORNER=fast` at f9fd8c8 (`runs/tenth_pass.rst`, section 2) | met |
+| hold with coupling at its early bound (factor 0), flat at FF | no target (no check times crosstalk) | func -1.3 ps on three paths across a boundary (`u_pass0/dn_blk_data[110]` into `pass1_up[204]`), no path inside a partition or the top below 0 (T-8: -12.0 ps on the top's own input paths; the seventh pass: -16.6 ps inside each pass); shift the same -1.3 ps with every flop timed | T-9 top, `make flat-timing-all FLAT_COUPLING=early` at 95436e5 (func) and f9fd8c8 (shift) | known weakness (1.3 ps) |
+| hold across a boundary on the partitions' views, against flat | no target | `pass1_up[204]` at FF: +37.5 ps on the views against +31.0 ps flat (coupling grounded), +43.6 ps against -1.3 ps at the early bound | T-9 top, `scripts/view_hold.tcl` and `make flat-timing FLAT_PATHS=...` (`runs/tenth_pass.rst`, section 4) | known weakness: the views are optimistic for hold, flat timing judges it |
+| hand-off views and files | GDS, LEF, Liberty, budget and clock latency files for every level | all built for the three levels (`runs/handoff` keeps the budget and latency files); the top's LEF is its bounding rectangle with the notch obstructed | 49d7c22 frame, a0716ee pass, T-9 top, `make views-bwt_top` and `make handoff-LEVEL` at e6868d3 | met; the notch is not in the top's LEF |
 | hold with coupling at its early bound, each partition alone at FF | no target (as above) | frame -1.5 ps on 1 endpoint, pass -7.5 ps on 3 (input paths with a minimum input delay of 0); the paths that `test_mode` launches are left out, as at sign-off | 49d7c22 frame, a0716ee pass, `scripts/early_hold.tcl` at 56d2550 | known weakness (the pass's input paths) |
 | clock insertion delay, flat | at most 595 ps | 534.2 ps | T-9 top, `make clock-targets` | met |
 | clock skew across the hierarchy, flat | at most 100 ps | 76.8 ps | T-9 top, same run | met |
@@ -133,9 +146,12 @@ sign-off and is needed to judge every level.
 | `make model` | the reference model against a direct sort on the project's cases, and the cycle model |
 | `make synth` / `make place` | synthesis and placement of every level, into `build/` |
 | `make views-bwt_pass`, `make gds-bwt_top` and the like | a level through the clock tree, routing, the ECO (repairs with incremental routing, then threshold-voltage swaps; a second round `eco_fix` where the level sets `ECO_FIX`; also hold at `fast_early`: at the top the partitions' fast views with coupling at its early bound, in the partitions their own parasitics with coupling at that bound, and at the top its own as well; the hold of paths that `test_mode` launches is left out, since both modes hold it constant), a `route_fix` stage where the level sets `ROUTE_FIX` (markers at unread macro pins), fill, GDS and its timing views (slow, typical, fast and fast_early) |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then `clock-targets`, `flat-timing-all`, `reset-sim` and `scan-sim-all` |
+| `make signoff` | every level from a clean checkout to GDS, the top's views, the hand-off files, the sign-off command on each, then `clock-targets`, `flat-timing-all`, `reset-sim` and `scan-sim-all`; each level's `config.mk` pins the thread count of every placement, tree, routing and ECO stage to that of its run of record (`STAGE_THREADS`, `THREADS_eco`), over `THREADS` |
+| `make handoff-bwt_pass` and the like | the level's `LEVEL.budget` (every port's delay budget from its functional constraints) and `LEVEL.latency` (clock arrival at registers and macro clock pins at SS, TT and FF), from its routed database; `make handoff-cases` is its bad input |
+| `make clock-gate-probe`, `make clock-gate-probe PROBE_LEVEL=bwt_pass` | the registers left without a capture edge in shift on the kit's clock gate view, with `SE` held at 1 and with it unknown at the gates, on a case of one gate or on a level's final netlist |
 | `make coverage` | the sign-off coverage check of every level |
-| `make clock-targets`, `make flat-timing-all` | the clock targets and flat timing across the routed levels; the partitions' SPEFs are read as `scripts/flat_spef.py` writes them, with coupling grounded; `make flat-timing MODE=func CORNER=fast FLAT_COUPLING=early` leaves every coupling capacitor out (its early bound for hold) |
+| `make clock-targets`, `make flat-timing-all` | the clock targets and flat timing across the routed levels; the partitions' SPEFs are read as `scripts/flat_spef.py` writes them, with coupling grounded; `make flat-timing MODE=func CORNER=fast FLAT_COUPLING=early` leaves every coupling capacitor out (its early bound for hold); `FLAT_PATHS='pin ...'` (with `$$` for `$`) writes those endpoints' paths in full |
+| `make LEVEL=bwt_top script SCRIPT=scripts/view_hold.tcl STAGE_CORNERS=fast VIEW_HOLD_PINS='pin ...'` | the same endpoints timed at the top on the partitions' views (with `VIEW_EARLY=1` and `MACRO_FAST_LIB_FILES` naming the fast_early views, as the top's ECO reads them) |
 | `make script LEVEL=bwt_pass SCRIPT=scripts/early_hold.tcl STAGE_CORNERS=fast SDC_FREE_TEST_PINS=1` | a partition's hold at FF with its own coupling at its early bound, from its final database |
 | `make budget-list` | the partition pins short of their hold budget plus 2 ps in the four flat runs, added to `flow/bwt_top/eco_budget.txt`, which the top's ECO reads |
 | `make flat-spef-cases budget-list-cases` | the good and bad cases of those two scripts (in CI) |
