@@ -123,6 +123,8 @@ The partitions' figures count from their own clock pin. The top's mean at
 SS equals the sign-off command's clock arrival (491.8 ps), and its macro
 rows are the five partition pins (232.8 to 237.0 ps at SS). Every data port
 of each partition has a budget of 0 to 444 ps, and ``ctx_sel`` 0 to 50 ps.
+Each partition's budget file also holds the clock latency budget at its
+clock pin, the 240 ps source latency of its constraints.
 
 ``make views-bwt_top`` now builds the top's LEF and Liberty too (slow,
 typical, fast and fast_early, 4 minutes). The top's LEF is a rectangle of

@@ -56,6 +56,30 @@ proc record_delay {direction arguments} {
   }
 }
 
+# Source latency that a partition's constraints assume at its clock pin
+set latency_budgets [dict create]
+proc record_latency {arguments} {
+  if {[lsearch -exact $arguments -source] < 0} {
+    return
+  }
+  foreach word [lrange $arguments 0 end-1] {
+    if {[string is double -strict $word]} {
+      set delay $word
+    }
+  }
+  if {![info exists delay]} {
+    error "handoff: cannot read set_clock_latency $arguments"
+  }
+  foreach clock [lindex $arguments end] {
+    dict set ::latency_budgets [object_name $clock] $delay
+  }
+}
+rename set_clock_latency handoff_set_clock_latency
+proc set_clock_latency {args} {
+  record_latency $args
+  handoff_set_clock_latency {*}$args
+}
+
 rename set_input_delay handoff_set_input_delay
 rename set_output_delay handoff_set_output_delay
 proc set_input_delay {args} {
@@ -75,12 +99,21 @@ read_spef $level_dir/final.spef
 if {![dict size $budgets]} {
   error "handoff: the constraints set no port delay"
 }
+rename set_clock_latency {}
+rename handoff_set_clock_latency set_clock_latency
 
 set channel [open $level_dir/$top.budget w]
 puts $channel "# $top.budget: port budgets of $top, written by flow/common/handoff.tcl"
 puts $channel "# Delays in ps from the mean clock arrival at the registers ($top.latency)."
-puts $channel "# Ports without a row are clocks, or held constant in functional mode."
+puts $channel "# A clock row is the source latency that the constraints assume at the pin."
+puts $channel "# Ports without a row are held constant in functional mode."
 puts $channel [format "# %-26s %-9s %-9s %8s %8s" port direction clock min max]
+foreach clock [lsort [dict keys $latency_budgets]] {
+  set delay [dict get $latency_budgets $clock]
+  foreach source [get_full_name [get_property [get_clocks $clock] sources]] {
+    puts $channel [format "  %-26s %-9s %-9s %8.1f %8.1f" $source clock $clock $delay $delay]
+  }
+}
 foreach port [lsort -dictionary [dict keys $budgets]] {
   dict for {direction clocks} [dict get $budgets $port] {
     dict for {clock sides} $clocks {
