@@ -244,7 +244,7 @@ With ``scan_en`` held at 1, OpenSTA passes only the falling clock edge
 through the kit's clock gate (``ICGx1``). The gate's view holds two fall
 arcs with conditions on ``ENA`` and ``SE`` and one arc without condition,
 and the rising edge is lost once ``SE`` is constant. The cause inside
-OpenSTA was not traced. In shift mode
+OpenSTA was not traced here (``tenth_pass.rst``, section 2, traces it). In shift mode
 4,118 of the frame's 4,806 register clock pins and 3,598 of the pass's 4,515
 get no rising edge when each partition is timed alone, and 21,561 flops in
 the flat design, so most shift paths are not timed at all. The slack of the
