@@ -31,12 +31,15 @@ DR-3    serious   A pair held by a full bank queue commits        Held operands 
 DR-4    serious   An early tlast misaligns every later block by   Close at tlast or beat 127, pad or drop, error  ``tlast``.
                   448 bytes without an error.                     bit and counter (interface 2.2).
 DR-5    serious   Balanced SRAM clock pins leave macro hold to    SRAM pins inside the common window, every       Routed flat hold report at the fast corner
-                  pin-by-pin buffers, over 10% of cell area.      macro input driven from a flop on a shared      on macro pins, hold-buffer area per level.
-                                                                  net (specification 11.3).                       Not run yet.
+                  pin-by-pin buffers, over 10% of cell area.      macro input driven from a flop on a shared      on macro pins, hold-buffer area per level:
+                                                                  net (specification 11.3).                       flat hold +3.0 ps at FF over every endpoint,
+                                                                                                                  hold buffers 5.4%, 5.0% and 8.0%
+                                                                                                                  (``runs/tenth_pass.rst``).
 DR-6    serious   The first outline left the bottom row 2.5 um    Sizes from the flop count and macros at 54%     Floorplan check in CI on each placed level.
                   short and the frame below the smallest gate.    (specification 10.2).
-DR-7    serious   A 2% top share of IR drop fails with bumps      Bumps every 40 um per rail as 16 um pads, 2.5%  signoff ``ir`` at every level. Not run yet.
-                  every 50 um.                                    top and 0.5% per partition.
+DR-7    serious   A 2% top share of IR drop fails with bumps      Bumps every 40 um per rail as 16 um pads, 2.5%  signoff ``ir`` at every level: top 2.24%,
+                  every 50 um.                                    top and 0.5% per partition.                     pass 0.49%, frame not computed (the locked
+                                                                                                                  macro limit, ``signoff/pending``).
 DR-8    serious   Scan shift writes the macros and destroys pass  Macro enables held off by test_mode, seed       ``test_mode``, the scan shift simulation.
                   0's identity seed.                              after every core reset.
 DR-9    minor     One primary-index register is overwritten       One register per final-order group.             ``workload`` (m_axis_tuser on every beat of
@@ -54,7 +57,8 @@ R-1     serious   Port delays against the clock edge with no      Every port bud
                   clock latency leave 41 ps for m_axis and need   partitions, counts from the mean register       timing of the port paths.
                   500 ps of hold delay on s_axis.                 arrival at each corner (at_mean_arrival).
 R-2     serious   Partitions that each meet a 300 ps / 60 ps      One pin-to-sink window for every partition      The project's flat clock-target script on the
-                  budget can be 130 ps apart flat.                (specification 11.2).                           routed design. Not built yet.
+                  budget can be 130 ps apart flat.                (specification 11.2).                           routed design: 76.8 ps of flat skew, pins
+                                                                                                                  233.8 to 237.6 ps (``runs/ninth_pass.rst``).
 R-3     serious   Beats paced at the host rate (one per 10.16     Ingest buffer of 24 beats.                      ``paced`` (one beat every 10 cycles, FIGURE
                   cycles) stall a two-beat ingest buffer and                                                      paced_block_cycles at most 1,300).
                   give about 1,435 cycles a block.
