@@ -173,7 +173,12 @@ route at 7 and its ECO and finish at 14; the top to the route at 10 and its
 two ECO rounds and finish at 7. Each level's ``config.mk`` now pins these
 counts (``STAGE_THREADS``, ``THREADS_eco`` and the like), over ``THREADS``.
 T-9's ECO rounds were run again at 7 threads in a worktree of f151f9b whose
-build folder held a copy of T-9's routed top and links to the partitions.
+build folder held a copy of T-9's routed top (T-8's route) and links to the
+partitions (``make LEVEL=bwt_top final``, which ran only ``eco``,
+``eco_fix`` and ``finish``). Both rounds wrote the same database as T-9
+(the content hashes of ``eco.odb`` and ``eco_fix.odb`` in the next stages'
+input lists are equal), and ``final.def`` and ``final.v`` are equal byte for
+byte, with the same summaries (hold +3.0 ps at FF, 16,234 cells).
 
 6 Not run
 =========
