@@ -43,11 +43,15 @@ F-6     bwt_frame  eco        49d7c22   +5.7         0         +8.1         0   
 T-8     bwt_top    route      49d7c22   0.0          0         +2.1         0         0      15,900       2,932
 T-9     bwt_top    eco_fix    98d723a   0.0          0         +3.0         0         0      16,234       2,956
 T-10    bwt_top    eco_fix    f151f9b   0.0          0         +3.0         0         0      16,234       2,956
+P-9     bwt_pass   route_fix  85a7c03   +4.6         0         +6.4         0         0      33,602       4,566
 ======  =========  =========  ========  ===========  ========  ===========  ========  =====  ===========  ===============
 
 T-10 ran T-9's two ECO rounds again at the same 7 threads, in a worktree of
 f151f9b on a copy of T-8's routed top, and wrote the same databases, DEF and
-netlist byte for byte (``tenth_pass.rst``, section 5).
+netlist byte for byte (``tenth_pass.rst``, section 5). P-9 rebuilt the pass
+from an empty build folder at 85a7c03 with the pinned thread counts and
+wrote P-8's DEF, netlist and views byte for byte (section 6); its figures
+are P-8's sign-off figures.
 
 P-1 is the first placement, timed again with scan_en and test_mode held at 0
 and with the strap budget of the time. The flow's own report of that run read

@@ -180,9 +180,29 @@ partitions (``make LEVEL=bwt_top final``, which ran only ``eco``,
 input lists are equal), and ``final.def`` and ``final.v`` are equal byte for
 byte, with the same summaries (hold +3.0 ps at FF, 16,234 cells).
 
-6 Not run
+6 The pass from an empty build folder
+=====================================
+
+``make LEVEL=bwt_pass THREADS=4 gds views handoff`` rebuilt the pass at
+85a7c03 in a worktree whose build folder was empty, with the pinned counts
+(8 threads to the route, 14 for the ECO, ``route_fix`` and finish). Every
+stage's input list equals that of the pass of record (P-8), so each stage
+wrote the same database, and ``final.def``, ``final.v``, the LEF, the four
+Liberty views and the hand-off files are equal byte for byte. The router
+ended on the same single marker, which ``route_fix`` took. The table gives
+the stage times in seconds, which ran beside other runs.
+
+=====  =========  ============  =====  ===  ===  =====  =====  =========  ======
+synth  floorplan  global_place  place  cts  grt  route  eco    route_fix  finish
+=====  =========  ============  =====  ===  ===  =====  =====  =========  ======
+85     13         241           68     262  167  5,378  2,619  1,865      82
+=====  =========  ============  =====  ===  ===  =====  =====  =========  ======
+
+7 Not run
 =========
 
-No level was rebuilt from an empty build folder at the pinned counts. The
-sign-off runs of record were not run again, since no design input changed.
-The view for hold at the top that section 4 calls for is not written.
+The frame and the top were not rebuilt from an empty build folder, so the
+whole hand-off has not yet come from one clean rebuild. The sign-off runs
+of record were not run again, since no design input changed. The view for
+hold at the top that section 4 calls for is not written, and the early-bound
+hold of section 2 is not repaired.

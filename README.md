@@ -76,7 +76,9 @@ now leave `SE` unknown at every gate and pass at both corners with every
 flop timed (the sign-off command times them on its own copy of the views);
 a hand-off stage writes each level's port budget and clock latency files,
 and `make signoff` also builds the top's LEF and Liberty; each level pins
-the thread counts of its runs of record. Set beside flat timing on one
+the thread counts of its runs of record, at which T-9's ECO rounds ran
+again to the same DEF and netlist, and the pass, rebuilt from an empty
+build folder, to the same DEF, netlist and views as its signed-off run. Set beside flat timing on one
 path across a boundary, the partitions' views read hold 6.5 ps optimistic
 with coupling grounded and 44.9 ps at its early bound, since their
 clock-to-output arcs carry the latest arrival, so flat timing stays the
@@ -107,6 +109,7 @@ SRAM pins rest on the abstract SRAM views and are estimates.
 | flat timing, shift, SS / FF | no violation | setup +329.1 / +557.8 ps, hold +10.3 / +3.0 ps, every flop timed (`SE` unknown at the 1,346 clock gates), every partition pin within its budget | T-9 top, `make flat-timing MODE=shift CORNER=slow` and `CORNER=fast` at f9fd8c8 (`runs/tenth_pass.rst`, section 2) | met |
 | hold with coupling at its early bound (factor 0), flat at FF | no target (no check times crosstalk) | func -1.3 ps on three paths across a boundary (`u_pass0/dn_blk_data[110]` into `pass1_up[204]`), no path inside a partition or the top below 0 (T-8: -12.0 ps on the top's own input paths; the seventh pass: -16.6 ps inside each pass); shift the same -1.3 ps with every flop timed | T-9 top, `make flat-timing-all FLAT_COUPLING=early` at 95436e5 (func) and f9fd8c8 (shift) | known weakness (1.3 ps) |
 | hold across a boundary on the partitions' views, against flat | no target | `pass1_up[204]` at FF: +37.5 ps on the views against +31.0 ps flat (coupling grounded), +43.6 ps against -1.3 ps at the early bound | T-9 top, `scripts/view_hold.tcl` and `make flat-timing FLAT_PATHS=...` (`runs/tenth_pass.rst`, section 4) | known weakness: the views are optimistic for hold, flat timing judges it |
+| hand-off from one clean rebuild | every result from an empty build folder | the pass: DEF, netlist, LEF, Liberty and hand-off files equal to its run of record byte for byte; T-9's two ECO rounds again from T-8's route: the same DEF and netlist; the frame and the top not yet rebuilt from empty | P-9 (pass at 85a7c03) and T-10 (f151f9b), `runs/tenth_pass.rst`, sections 5 and 6 | open (frame and top) |
 | hand-off views and files | GDS, LEF, Liberty, budget and clock latency files for every level | all built for the three levels (`runs/handoff` keeps the budget and latency files); the top's LEF is its bounding rectangle with the notch obstructed | 49d7c22 frame, a0716ee pass, T-9 top, `make views-bwt_top` and `make handoff-LEVEL` at e6868d3 | met; the notch is not in the top's LEF |
 | hold with coupling at its early bound, each partition alone at FF | no target (as above) | frame -1.5 ps on 1 endpoint, pass -7.5 ps on 3 (input paths with a minimum input delay of 0); the paths that `test_mode` launches are left out, as at sign-off | 49d7c22 frame, a0716ee pass, `scripts/early_hold.tcl` at 56d2550 | known weakness (the pass's input paths) |
 | clock insertion delay, flat | at most 595 ps | 534.2 ps | T-9 top, `make clock-targets` | met |
