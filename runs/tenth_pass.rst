@@ -198,6 +198,10 @@ synth  floorplan  global_place  place  cts  grt  route  eco    route_fix  finish
 85     13         241           68     262  167  5,378  2,619  1,865      82
 =====  =========  ============  =====  ===  ===  =====  =====  =========  ======
 
+``.ci/run`` with an empty HOME in a clean worktree passed 11 of 11 at
+8b700a8 (1,598 s, beside other runs) and at 6a45011 (1,256 s). Its pass
+placement now runs at the pass's pinned 8 threads.
+
 7 Not run
 =========
 
