@@ -31,3 +31,7 @@ uncertainty_ns = [0.008, 0.027]
 fakeram_256x128 = 3.0
 fakeregfile_128x64 = 1.5
 fakeram7_256x32 = 0.8
+
+[[goal]]
+figure = "die_area_um2"
+max = 17450

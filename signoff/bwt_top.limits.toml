@@ -65,3 +65,11 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 1300
+
+[[goal]]
+figure = "bench_paced_block_cycles"
+max = 1300
+
+[[goal]]
+figure = "die_area_um2"
+max = 173531
