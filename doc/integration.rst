@@ -79,28 +79,59 @@ delivered hold ``scan_en`` at 1 and leave the gates alone.
 5 Deliverables
 ==============
 
-``make signoff`` builds every level from the committed files and runs its
-checks. The table lists the views that integration takes from each level's
-build folder (``build/LEVEL``).
+``make handoff`` builds every level to its GDS, views and hand-off files in
+the same order as ``make signoff``, and copies what integration takes into one
+folder per level, ``build/handoff/LEVEL``. A stage runs again only when the
+content of its inputs has changed, so on a built tree the target only copies.
+``make signoff`` ends with the same copy. A missing or empty file stops the
+target before anything is copied, and a level's folder appears only when its
+copy and manifest are complete. The table lists the files of one folder and
+the script that writes each.
 
-=====================================  ================================================
-file                                   content
-=====================================  ================================================
-``final.gds``                          layout, with the partitions' GDS at the top
-``LEVEL.lef``                          abstract (``make views-LEVEL``)
-``LEVEL_slow.lib``, ``_typical``,      timing model at each corner, each written in a
-``_fast``                              session of its own
-``final.v``, ``final.spef``            netlist and extracted parasitics
-``constraints/LEVEL.MODE.sdc``         constraints of the functional and shift modes
-``LEVEL.budget``                       every port's delay budget, in ps from the mean
-                                       register arrival (``make handoff-LEVEL``)
-``LEVEL.latency``                      clock arrival at the registers and macro clock
-                                       pins at SS, TT and FF (``make handoff-LEVEL``)
-=====================================  ================================================
+=================================  ==========================================  ================================
+file                               content                                     written by
+=================================  ==========================================  ================================
+``final.gds``                      layout, with the partitions' GDS at the     KLayout, ``flow/common/gds.py``
+                                   top
+``LEVEL.lef``                      abstract                                    OpenROAD,
+                                                                               ``flow/common/views.tcl``
+``LEVEL_slow.lib``,                timing models at SS, TT and FF, each        OpenROAD,
+``LEVEL_typical.lib``,             written in a session of its own and timed   ``flow/common/views.tcl``
+``LEVEL_fast.lib``                 from the level's own clock pin
+``final.v``                        netlist without fill and tap cells          OpenROAD,
+                                                                               ``flow/common/finish.tcl``
+``final.spef``                     extracted parasitics of the routed level,   OpenROAD,
+                                   for every corner                            ``flow/common/finish.tcl``
+``constraints/LEVEL.func.sdc``,    constraints of the functional and shift     the repository
+``constraints/LEVEL.shift.sdc``    modes
+``LEVEL.budget``                   every port's delay budget, in ps from the   OpenROAD,
+                                   mean register arrival                       ``flow/common/handoff.tcl``
+``LEVEL.latency``                  clock arrival at the registers and macro    OpenROAD,
+                                   clock pins at SS, TT and FF                 ``flow/common/handoff.tcl``
+``LEVEL.manifest``                 size and SHA-256 of every file, with the    ``mk/handoff.mk``
+                                   commit and whether the tree was clean
+=================================  ==========================================  ================================
 
-The partitions also write a fast view with coupling at its early bound
-(``LEVEL_fast_early.lib``) for the top's ECO. The budget and latency files of
-the runs of record are kept in ``runs/handoff``.
+The kit has one extraction rule set, so the parasitics are the same at SS, TT
+and FF, and one SPEF serves all three corners. The corners differ only in the
+Liberty of the cells and macros. The sign-off command extracts each corner
+again with the same rules, and its three files equal ``final.spef`` apart from
+the date line. The file keeps every coupling capacitor, which the flow and the
+sign-off command read grounded at a factor of 1. The level's timing models,
+budget and latency files were timed on the same file.
+
+The constraints source ``/opt/signoff/sdc.tcl`` of the installed sign-off
+command, whose ``at_mean_arrival`` counts every port delay from the mean
+register arrival at each corner. That file is not in the folder. The manifest
+gives its size and SHA-256, and ``LEVEL.budget`` gives the same delays as
+numbers. With ``::clock_tree_built`` set to 1 the constraints propagate the
+clocks, as for a routed block.
+
+The top's netlist instantiates the partitions, whose netlists are in their own
+folders. The partitions also write a fast view with coupling at its early
+bound (``LEVEL_fast_early.lib``) for the top's ECO, which is not handed over.
+The budget, latency and manifest files of the runs of record are kept in
+``runs/handoff``.
 
 The top's abstract is a rectangle of 510.084 by 340.2 um whose obstructions
 cover the notch too, because the kit's technology LEF defines no overlap layer

@@ -79,7 +79,9 @@ The records are these:
   the top's views, the partitions' views set beside flat timing for hold
   across a boundary, the pinned thread counts and a repeat of T-9's ECO;
   ``handoff/`` holds the budget and latency files of the runs of record,
-  written by ``flow/common/handoff.tcl``,
+  written by ``flow/common/handoff.tcl``, and the manifest of each level's
+  hand-off folder, which ``make handoff`` wrote from the same builds at
+  9abbdfb with ``mk/handoff.mk`` not yet committed,
 * ``ninth_pass.rst``: the frame's ECO again on the a0716ee scripts and its
   sign-off run, the top from its floorplan on the a0716ee pass and that
   frame (T-8) with its sign-off run and the flat clock, timing, scan and

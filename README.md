@@ -149,8 +149,9 @@ sign-off and is needed to judge every level.
 | `make model` | the reference model against a direct sort on the project's cases, and the cycle model |
 | `make synth` / `make place` | synthesis and placement of every level, into `build/` |
 | `make views-bwt_pass`, `make gds-bwt_top` and the like | a level through the clock tree, routing, the ECO (repairs with incremental routing, then threshold-voltage swaps; a second round `eco_fix` where the level sets `ECO_FIX`; also hold at `fast_early`: at the top the partitions' fast views with coupling at its early bound, in the partitions their own parasitics with coupling at that bound, and at the top its own as well; the hold of paths that `test_mode` launches is left out, since both modes hold it constant), a `route_fix` stage where the level sets `ROUTE_FIX` (markers at unread macro pins), fill, GDS and its timing views (slow, typical, fast and fast_early) |
-| `make signoff` | every level from a clean checkout to GDS, the top's views, the hand-off files, the sign-off command on each, then `clock-targets`, `flat-timing-all`, `reset-sim` and `scan-sim-all`; each level's `config.mk` pins the thread count of every placement, tree, routing and ECO stage to that of its run of record (`STAGE_THREADS`, `THREADS_eco`), over `THREADS` |
+| `make signoff` | every level from a clean checkout to GDS, the top's views, the hand-off files, the sign-off command on each, then `clock-targets`, `flat-timing-all`, `reset-sim` and `scan-sim-all`, and last the hand-off folders (`make handoff-copy`); each level's `config.mk` pins the thread count of every placement, tree, routing and ECO stage to that of its run of record (`STAGE_THREADS`, `THREADS_eco`), over `THREADS` |
 | `make handoff-bwt_pass` and the like | the level's `LEVEL.budget` (every port's delay budget from its functional constraints) and `LEVEL.latency` (clock arrival at registers and macro clock pins at SS, TT and FF), from its routed database; `make handoff-cases` is its bad input |
+| `make handoff` | every level built as `make signoff` builds it, then each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, constraints, budget and latency files copied into `build/handoff/LEVEL` with a manifest of sizes, SHA-256 sums and the commit (`doc/integration.rst`, section 5); a missing or empty file stops it before it copies; `make handoff-copy-cases` is its bad input, a scratch pass folder without its GDS |
 | `make clock-gate-probe`, `make clock-gate-probe PROBE_LEVEL=bwt_pass` | the registers left without a capture edge in shift on the kit's clock gate view, with `SE` held at 1 and with it unknown at the gates, on a case of one gate or on a level's final netlist |
 | `make coverage` | the sign-off coverage check of every level |
 | `make clock-targets`, `make flat-timing-all` | the clock targets and flat timing across the routed levels; the partitions' SPEFs are read as `scripts/flat_spef.py` writes them, with coupling grounded; `make flat-timing MODE=func CORNER=fast FLAT_COUPLING=early` leaves every coupling capacitor out (its early bound for hold); `FLAT_PATHS='pin ...'` (with `$$` for `$`) writes those endpoints' paths in full |
