@@ -186,3 +186,42 @@ budget-list-cases:
 	@grep -q "^budget_list: FAIL .* is of mode scan, not func or shift" $(FLAT_CASE_DIR)/budget_list_bad.log
 	@test ! -e $(FLAT_CASE_DIR)/budget_list_bad.txt
 	@echo "budget-list-cases: the three reports give the expected lists and the unknown mode fails, as it must"
+
+# ----------------------------------------------------------------------------
+# Clock and hold report
+# ----------------------------------------------------------------------------
+# Each corner and coupling is a session of its own that writes its figures
+# under clock_hold, and the report joins the four, which must have read the
+# same databases. A figure that cannot be measured stops its session.
+CLOCK_HOLD_DIR      = $(FLAT_DIR)/clock_hold
+CLOCK_HOLD_SESSION  = $(FLAT_CORNER)_$(FLAT_COUPLING)
+
+.PHONY: clock-hold-report clock-hold-session
+clock-hold-session: $(FLAT_SPEFS) | $(LIB_FILES) $(FAST_LIB_FILES)
+	$(call flat_run,$(CLOCK_HOLD_DIR)/$(CLOCK_HOLD_SESSION).log,\
+	  FLAT_CORNER=$(FLAT_CORNER) CLOCK_HOLD_DATA=$(CLOCK_HOLD_DIR)/$(CLOCK_HOLD_SESSION).data \
+	  $(RUN_STA) scripts/clock_hold_session.tcl)
+
+clock-hold-report:
+	@for coupling in grounded early; do \
+	  for corner in slow fast; do \
+	    $(MAKE) --no-print-directory FLAT_COUPLING=$$coupling CORNER=$$corner clock-hold-session || exit 1; \
+	  done; \
+	done
+	$(call flat_run,$(FLAT_DIR)/clock_hold_report.log,\
+	  CLOCK_HOLD_DATA_DIR=$(CLOCK_HOLD_DIR) CLOCK_HOLD_REPORT=$(FLAT_DIR)/clock_hold_report.txt \
+	  $(RUN_STA) scripts/clock_hold_report.tcl)
+
+# The frame copy's first SRAM clock pin is tied low, so its insertion cannot
+# be measured and the session must stop on that pin.
+CLOCK_HOLD_CASE := $(FLAT_CASE_DIR)/sram_clock
+.PHONY: clock-hold-report-cases
+clock-hold-report-cases:
+	@rm -rf $(CLOCK_HOLD_CASE) && mkdir -p $(CLOCK_HOLD_CASE)/bwt_frame
+	@for level in bwt_pass bwt_top; do ln -s $(abspath $(FLAT_BUILD))/$$level $(CLOCK_HOLD_CASE)/$$level; done
+	@ln -s $(abspath $(FLAT_BUILD))/bwt_frame/final.spef $(CLOCK_HOLD_CASE)/bwt_frame/final.spef
+	@sed -f tests/cases/clock_hold_sram_clock.sed $(FLAT_BUILD)/bwt_frame/final.v > $(CLOCK_HOLD_CASE)/bwt_frame/final.v
+	@! $(MAKE) --no-print-directory FLAT_BUILD=$(CLOCK_HOLD_CASE) FLAT_DIR=$(CLOCK_HOLD_CASE) FLAT_COUPLING=grounded CORNER=slow clock-hold-session
+	@grep -q "^clock-hold-report: FAIL u_frame/.*/clk has no core_clk arrival" $(CLOCK_HOLD_CASE)/clock_hold/slow_grounded.log
+	@test ! -e $(CLOCK_HOLD_CASE)/clock_hold/slow_grounded.data
+	@echo "clock-hold-report-cases: the unclocked SRAM pin stops the session, as it must"
