@@ -132,7 +132,9 @@ addr     name          type  reset        contents
 
 An error event and a write of 1 to the same ``ERROR`` bit in the same core
 cycle leave the bit set. ``busy`` is 1 while any partition holds a present
-block or the ingest buffer holds a beat.
+block or the ingest buffer holds a beat. While the engine is idle, with no
+block in flight and no beat offered, every block period lasts 608 core cycles,
+so ``PERIOD`` reads 608.
 
 5 Resets
 ========

@@ -191,8 +191,8 @@ The frame pulses ``period_done`` when all of these hold: the gather is complete
 has arrived, the identity seed is complete, its own block-done flag to pass 0
 has left, and either the ingested block is closed and its starts have been sent,
 or no beat of a new block has been taken. In the last case the frame sends start
-word 127 alone with the present bit clear, and takes no ingest beat until the
-next step.
+word 127 alone with the present bit clear, never before cycle 600, and takes no
+ingest beat until the next step.
 
 4.5 Rate
 --------
@@ -203,6 +203,13 @@ the round trip of ``period_done`` and ``period_step`` through the stations,
 about 1,250 cycles on a block with no stalls. That leaves about 50 cycles of
 the 1,300-cycle target for scatter stalls. With ``LANES`` = 1 the target is
 2,600 cycles. The testbench measures the figure on the workload.
+
+A period in which no partition holds a present block and the frame takes no
+beat lasts exactly 608 cycles. Pass 0 takes the frame's absent start word 127
+of cycle 600 into its input flop two cycles later, records it in the next cycle
+and loads ``period_done`` in the cycle after. ``period_done`` and
+``period_step`` each pass one station, and the partitions take the step into
+their input flops, so the next period starts 8 cycles after cycle 600.
 
 5 Links
 =======

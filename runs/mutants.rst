@@ -295,3 +295,118 @@ than cycle 1 as specification 4.3 states (``3j+1``), and the last start word
 leaves in cycle 457, after the first 256 sort cycles. The bench accepts any
 fixed offset and a 256-cycle span, so it neither flags nor settles this; the
 specification and the RTL disagree by one cycle there.
+
+8 Top bench alone
+=================
+
+Only the figure of the top's bench counts at a release, and with it alone the
+pass level's draw over all modules caught 25 of 30. The survivors were pass
+mutants 0, 5, 16, 22 and 30. One check was added at the end of the ``single``
+run for mutant 30. The other four change nothing at the top's ports, for the
+reasons given in 8.2.
+
+8.1 Idle period
+---------------
+
+While the engine is idle, no partition holds a present block and every period
+ends in the same way. The frame sends its absent start word 127 in cycle 600,
+the first cycle in which it may send start words. Pass 0 takes the word into
+its input flop two cycles later, records it in the next cycle and loads
+``period_done`` in the cycle after that. The done and the step each pass one
+station, and the partitions' input flops take the step one cycle later, so the
+next period begins 8 cycles after cycle 600 and ``PERIOD`` reads 608.
+
+Mutant 30 lets pass 0 pulse ``period_done`` without the word. The frame's own
+done, one cycle after its start word, then ends the period, and ``PERIOD``
+reads 605. The ``single`` run now reads ``PERIOD`` after its 2,600 idle cycles
+and expects 608. Both the check's mutated build (``+signoff_mutant=30``) and a
+copy of the RTL with the change made by hand fail it::
+
+    BENCH ERROR test=single cycle=20779: register 0x08 read 0000025d, expected 00000260 under mask ffffffff on an idle engine (interface 4.2)
+
+The specification stated neither the cycle of the absent start word nor the
+length of an idle period, and the rules that it did state gave no bound that
+separates 605 from 608, since a cycle number in 4.3 and 5.1 can be counted
+from the top's step, from the partition's port or from its input flop. The
+design's behaviour is now stated: the absent start word never leaves before
+cycle 600 (specification 4.4), an idle period lasts exactly 608 cycles
+(specification 4.5), and ``PERIOD`` reads 608 on an idle engine (interface
+4.2).
+
+The paced run's periods also move with this mutant, from 1,280 to 1,279 and
+1,281 in turn, but they give no check. While the frame waits for a beat it
+raises its request every other cycle, so it closes a block 3 or 4 cycles after
+the last beat is accepted, according to the parity of the cycle. A step that
+comes 3 cycles earlier changes that parity, and both lengths meet the
+specification.
+
+8.2 Survivors without an effect at the ports
+--------------------------------------------
+
+The evidence for the remaining four comes from a scratch copy of the bench
+with monitors inside the passes, and from a copy of the RTL for each mutant
+with the change made by hand and the pass's assertions removed, as the
+mutation check reads the RTL without them. Each of those copies passes all
+12 runs, with logs equal line for line to those of the unchanged RTL apart
+from run times. The table gives each survivor, the reason that no port shows
+it and the monitors' figures over the 12 runs.
+
+======  =====================================  ======================================================  ====================================
+pass    change                                 reason                                                  monitors
+======  =====================================  ======================================================  ====================================
+0       order bank 1 of group 0 read while     The read repeats the held request on the same pins.     152 such reads
+        held                                   The buffer's fresh flag is clear in the cycle after a
+                                               held cycle, so the result is neither used nor kept,
+                                               and the read after the hold is made as before. Only
+                                               the macro's read pins change.
+5       load reads also flagged as forwarded   The extra start words hold the same values of the same  last load cycle 169, 183 and 188 in
+                                               half that the pass forwards again in its sort, so they  passes 1, 2 and 3, against the
+                                               only hold the downstream pass's pointer load. Pass 0's  sort's start in cycle 200
+                                               load is never held, because the frame sends no start
+                                               word before cycle 600, and a pass's window depends
+                                               only on the present bits, so a full chain gives the
+                                               longest loads.
+16      load_active cleared on a held load     Only a start word from upstream holds a load. A pass    no start word during any of
+                                               forwards from its sort in cycle 200 and the frame from  282 loads
+                                               cycle 600 (specification 4.3, 4.4), after the load of
+                                               cycles 0 to 127.
+22      reset value of load_next 2 instead     load_next is read only while load_active is set, and    \-
+        of 0                                   only the load start sets load_active, in the cycle in
+                                               which it clears load_next. The reset value is never
+                                               read.
+======  =====================================  ======================================================  ====================================
+
+In a simulation with assertions, the pass's own ``a_one_link_word`` fails on
+mutant 5 in the ``workload`` run, because an extra start word meets a block
+word on the link. The mutation check reads the RTL without assertions, so it
+does not count. Mutants 0 and 22 change no output under any input, and the
+check's proofs did not settle them within their time on the whole pass.
+
+8.3 Figures
+-----------
+
+The mutation checks were run with the default draw, four threads and their own
+output folders. The table gives the caught counts. The pass level's count with
+its own bench added is in parentheses. The top's figures before the change are
+those of section 1.
+
+=========  =======  ===================  ===================  ========
+level      draw     before               after                time s
+=========  =======  ===================  ===================  ========
+bwt_pass   all      25 of 30 (27 of 30)  26 of 30 (27 of 30)  266, 241
+bwt_pass   control  18 of 20 (18 of 20)  18 of 20 (18 of 20)  \-
+bwt_top    all      26 of 30             26 of 30             626
+bwt_top    control  16 of 20             16 of 20             \-
+=========  =======  ===================  ===================  ========
+
+The top's survivors are those of section 3.
+
+The bench check passed at the top in 71 s, against 68 s before, at the pass
+in 61 s and at the frame in 54 s. The ``single`` run grows from 20,670 to
+20,793 core cycles at seed 1, against a watchdog of 26,000, and every other run
+ends in the same cycle as before. The coverage check of the top passed with
+942 of 942 lines and 425 of 426 branches, the branch left being the one of
+section 4, and its design check passed with the changed bench. The pass traces
+are unchanged, because they come from the ``paced``, ``resets`` and
+``workload`` runs. The frame's mutation check, the gate-level simulation and
+the scan and four-state benches were not run with this change.

@@ -34,6 +34,9 @@ module bwt_tb;
   localparam int        ERROR_LIMIT      = 8;
   localparam int        INGEST_DEPTH     = 24;
 
+  // An idle period ends 8 cycles after the frame's absent start word of cycle 600
+  localparam bit [31:0] IDLE_PERIOD      = 32'd608;
+
   // --------------------------------------------------------------------------
   // Design under test
   // --------------------------------------------------------------------------
@@ -1130,6 +1133,9 @@ module bwt_tb;
     expect_silence(2600);
     expect_counts(3, 3, 0, 0);
     reg_expect(ADDR_STATUS, STATUS_READY);
+
+    // Idle period
+    reg_expect(ADDR_PERIOD, IDLE_PERIOD, ALL_BITS, " on an idle engine");
   endtask
 
   // --------------------------------------------------------------------------
