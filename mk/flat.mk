@@ -64,7 +64,10 @@ CLOCK_TOOL      = $(if $(filter final,$(CLOCK_STAGE)),$(RUN_STA),$(OPENROAD) -no
 .PHONY: clock-targets
 clock-targets: $(if $(LEVEL),,$(FLAT_SPEFS)) | $(LIB_FILES) $(FAST_LIB_FILES)
 	$(call flat_run,$(FLAT_DIR)/clock_targets_$(CLOCK_RUN).log,\
-	  CLOCK_LEVEL=$(LEVEL) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_LIMITS=$(CLOCK_LIMITS) \
+	  CLOCK_CORNER=slow CLOCK_LEVEL=$(LEVEL) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_LIMITS=$(CLOCK_LIMITS) \
+	  $(CLOCK_TOOL) scripts/clock_targets.tcl)
+	$(call flat_run,$(FLAT_DIR)/clock_targets_$(CLOCK_RUN)_fast.log,\
+	  CLOCK_CORNER=fast CLOCK_LEVEL=$(LEVEL) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_LIMITS=$(CLOCK_LIMITS) \
 	  $(CLOCK_TOOL) scripts/clock_targets.tcl)
 
 # ----------------------------------------------------------------------------

@@ -87,12 +87,15 @@ foreach input $inputs {
 suppress_msg 1212 1140
 
 # Views
-define_corners slow fast
-foreach corner {slow fast} {
-  set cell_libs [expr {$corner eq "slow" ? $::env(LIB_FILES) : $::env(FAST_LIB_FILES)}]
-  foreach lib [concat $cell_libs $::env(SRAM_LIB_FILES)] {
-    read_liberty -corner $corner [need_file $lib]
-  }
+# One corner a session: with both loaded, the fast corner took the slow
+# library's pin capacitances, and its arrivals read about 10 ps early.
+set session_corner $::env(CLOCK_CORNER)
+if {$session_corner ni {slow fast}} {
+  stop "CLOCK_CORNER is '$session_corner', not slow or fast"
+}
+set cell_libs [expr {$session_corner eq "slow" ? $::env(LIB_FILES) : $::env(FAST_LIB_FILES)}]
+foreach lib [concat $cell_libs $::env(SRAM_LIB_FILES)] {
+  read_liberty [need_file $lib]
 }
 
 # Design
@@ -209,7 +212,7 @@ if {$from_database} {
   estimate_parasitics -placement
 }
 
-puts "clock-targets: [expr {$flat ? "flat" : "standalone $level"}], corners slow and fast, $sdc"
+puts "clock-targets: [expr {$flat ? "flat" : "standalone $level"}], corner $session_corner, $sdc"
 foreach source $sources {
   puts "clock-targets: read $source"
 }
@@ -226,7 +229,7 @@ proc clock_arrival {pin} {
   }
   set times {}
   dict for {corner seconds} [dict get $found core_clk] {
-    dict set times $corner [expr {$seconds * 1e12}]
+    dict set times $::session_corner [expr {$seconds * 1e12}]
   }
   return $times
 }
@@ -278,12 +281,12 @@ set unclocked {}
 dict for {name entry} $sink_pins {
   lassign $entry kind pin
   set times [clock_arrival $pin]
-  if {![dict exists $times slow] || ![dict exists $times fast]} {
+  if {![dict exists $times $session_corner]} {
     lappend unclocked $name
     continue
   }
   set group [partition_of $name]
-  foreach corner {slow fast} {
+  foreach corner $session_corner {
     dict lappend arrivals $group,$kind,$corner [dict get $times $corner]
   }
 }
@@ -341,7 +344,7 @@ dict for {instance ref} $partitions {
   if {![llength $inputs]} {
     stop "nothing behind the clock pin of $instance"
   }
-  foreach corner {slow fast} {
+  foreach corner $session_corner {
     set times {}
     foreach pin $inputs {
       set time [clock_arrival $pin]
@@ -368,7 +371,7 @@ puts [format $row group corner sinks count min mean max skew pin "to sink" "to s
 puts [format $row "" "" "" "" "" "" "" "" "" min mean max window]
 lassign $budget(window) window_low window_high
 set groups [concat [dict keys $partitions] [expr {$flat ? "top" : ""}]]
-foreach corner {slow fast} {
+foreach corner $session_corner {
   foreach group $groups {
     if {![llength [values $group {flop sram} $corner]]} {
       stop "no clock sink in $group"
@@ -423,7 +426,7 @@ proc figure {name corner value target} {
 }
 
 # Limits at the slow corner, and the same figures at the fast corner
-foreach corner {slow fast} {
+foreach corner $session_corner {
   set every [values $groups {flop sram} $corner]
   set latest [tcl::mathfunc::max {*}$every]
   if {$corner eq "slow"} {
