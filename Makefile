@@ -186,8 +186,15 @@ $(LEVEL_DIR)/grt.odb: $(LEVEL_DIR)/grt.inputs
 DROUTE_END_ITER ?= 10
 export DROUTE_END_ITER
 
+# 1: the pins of unread macro outputs are obstructed, ROUTE_FIX_GROW um
+# beyond their shape, while the route and the ECO route (see
+# flow/common/unread_pins.tcl).
+ROUTE_UNREAD_PIN_KEEPOUT ?= 0
+ROUTE_FIX_GROW           ?= 0.04
+export ROUTE_UNREAD_PIN_KEEPOUT ROUTE_FIX_GROW
+
 $(LEVEL_DIR)/route.inputs: $(LEVEL_DIR)/grt.odb FORCE
-	$(call input_list,$< flow/common/setup.tcl flow/common/route.tcl,$(DROUTE_END_ITER))
+	$(call input_list,$< flow/common/setup.tcl flow/common/route.tcl flow/common/unread_pins.tcl,$(DROUTE_END_ITER) $(ROUTE_UNREAD_PIN_KEEPOUT) $(ROUTE_FIX_GROW))
 
 $(LEVEL_DIR)/route.odb: $(LEVEL_DIR)/route.inputs
 	$(call run_logged,route,$(RUN_OPENROAD) flow/common/route.tcl)
@@ -204,13 +211,16 @@ ECO_HOLD_CELLS  ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R H
 # 1: the nets on the facing pins of cells beside new or changed cells are
 # routed again as well (see flow/common/eco.tcl).
 ECO_NEIGHBOUR_NETS ?= 0
+# Endpoints that the hold repair leaves under its margin get delay cells
+# ahead of them while their setup slack stays above this floor (ps).
+ECO_ENDPOINT_SETUP_FLOOR ?= 30
 # Register clock pins over this slew (ps) get a driver of their own; 0: none.
 ECO_CLOCK_SINK_SLEW ?= 0
 # Cells by name, each with the master that it takes, in round 1.
 ECO_RESIZE      ?=
 # Partition pins short of their hold budget (written by scripts/budget_list.py).
 ECO_BUDGET_FILE ?=
-export ECO_HOLD_MARGIN ECO_MOVES ECO_HOLD_CELLS ECO_NEIGHBOUR_NETS ECO_CLOCK_SINK_SLEW
+export ECO_HOLD_MARGIN ECO_MOVES ECO_HOLD_CELLS ECO_NEIGHBOUR_NETS ECO_CLOCK_SINK_SLEW ECO_ENDPOINT_SETUP_FLOOR
 export ECO_RESIZE ECO_BUDGET_FILE
 
 # The incremental detailed route can stop with DRT-1231 (a pin without an
@@ -228,9 +238,9 @@ ECO_CORNERS     ?= slow fast
 # its early bound too (see flow/common/eco.tcl).
 ECO_EARLY_OWN   ?= 0
 export ECO_EARLY_OWN
-ECO_INPUT_FILES = flow/common/setup.tcl $(ECO_TCL) $(ECO_EDIT_TCL) $(ECO_BUDGET_FILE) flow/common/extract.tcl flow/common/clock_procs.tcl $(FUNC_SDC) $(POST_CTS_LIBS) \
+ECO_INPUT_FILES = flow/common/setup.tcl $(ECO_TCL) $(ECO_EDIT_TCL) $(ECO_BUDGET_FILE) flow/common/extract.tcl flow/common/clock_procs.tcl flow/common/unread_pins.tcl $(FUNC_SDC) $(POST_CTS_LIBS) \
                   $(if $(filter fast_early,$(ECO_CORNERS)),$(MACRO_FAST_EARLY_LIB_FILES))
-ECO_SETTINGS    = $(ECO_CORNERS) $(ECO_EARLY_OWN) $(ECO_HOLD_MARGIN) $(ECO_MOVES) $(DROUTE_END_ITER) $(ECO_REROUTE_PINS) $(ECO_RETRIES) $(ECO_HOLD_CELLS) $(ECO_NEIGHBOUR_NETS) $(ECO_CLOCK_SINK_SLEW) $(ECO_RESIZE)
+ECO_SETTINGS    = $(ECO_CORNERS) $(ECO_EARLY_OWN) $(ECO_HOLD_MARGIN) $(ECO_MOVES) $(DROUTE_END_ITER) $(ECO_REROUTE_PINS) $(ECO_RETRIES) $(ECO_HOLD_CELLS) $(ECO_NEIGHBOUR_NETS) $(ECO_CLOCK_SINK_SLEW) $(ECO_RESIZE) $(ECO_ENDPOINT_SETUP_FLOOR) $(ROUTE_UNREAD_PIN_KEEPOUT) $(ROUTE_FIX_GROW)
 
 # Arguments: round, stage name
 define eco_run
@@ -275,7 +285,6 @@ ECO_OUTPUT         := $(if $(filter 1,$(ECO_FIX)),eco_fix,eco)
 # enough to cover M4's end-of-line keep-out beside the pin (0.048 um), and
 # at 0.05 the box stood 70 nm from the next pin, under the spacing rule.
 ROUTE_FIX          ?= 0
-ROUTE_FIX_GROW     ?= 0.04
 FINAL_INPUT        := $(if $(filter 1,$(ROUTE_FIX)),route_fix,$(ECO_OUTPUT))
 export FINAL_INPUT
 

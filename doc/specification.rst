@@ -32,13 +32,23 @@ The engine has five partitions and a top. The table lists them.
 =========  ==========  =========  ======  ===============================================================
 instance   module      cells      macros  contents
 =========  ==========  =========  ======  ===============================================================
-u_frame    bwt_frame   19,000     10      ingest, histogram, prefix sum, seed, final order, gather, output
-u_pass0-3  bwt_pass    24,000     11      order read, digit lookup, bucket pointers, scatter, forwarding
-(top)      bwt_top     10,000     0       register port, stream buffers, stations, step, reset synchronizers
+u_frame    bwt_frame   32,900     10      ingest, histogram, prefix sum, seed, final order, gather, output
+u_pass0-3  bwt_pass    30,300     11      order read, digit lookup, bucket pointers, scatter, forwarding
+(top)      bwt_top     10,900     0       register port, stream buffers, stations, step, reset synchronizers
 =========  ==========  =========  ======  ===============================================================
 
-Cell counts are estimates until synthesis. ``u_passk`` has its strap
-``ctx_sel`` tied to ``3 - k``.
+Cell counts are those of the first synthesis, about 165,000 cells in all. The
+first estimates were 19,000 for the frame, 24,000 for a pass and 10,000 for the
+top. The frame's 256-entry gated bucket file was underestimated. ``u_passk`` has
+its strap ``ctx_sel`` tied to ``3 - k``.
+
+The pass takes ``LANES`` = 2 entries of its input order per cycle. At
+``LANES`` = 1 a pass synthesizes to 24,589 cells, nearer the first estimate
+than the 30,290 of ``LANES`` = 2, but it then reads one entry per cycle and
+its period doubles. The pair update in one cycle and the rate of one block in
+1,300 cycles, which lets sixteen engines keep pace with the host link, need
+two entries per cycle, so ``LANES`` stays at 2 and the cell counts above are
+taken as the sizes of the partitions.
 
 2 Function
 ==========
@@ -549,14 +559,27 @@ flat skew limit. The table gives the budgets at the slow corner.
 item                                budget
 ==================================  =========================================
 entry to each partition clock pin   240 ps, pins matched within 10 ps
-partition pin to its sinks          245 to 295 ps, every partition
-skew within a partition             at most 50 ps
+partition pin to its sinks          220 to 285 ps, every partition
+skew within a partition             at most 65 ps (the window)
 SRAM clock pins                     inside the window, with the flops
-top flops                           within 30 ps of the window's centre (270 ps after the pins)
-insertion delay, flat               at most 595 ps (535 ps by the budgets)
-skew, flat across the hierarchy     at most 100 ps (10 + 50 + 30 by the budgets)
+top flops                           mean within 30 ps of the partitions'
+                                    sink mean, latest at most 25 ps after
+                                    the partitions' latest sink
+insertion delay, flat               at most 595 ps (555 ps by the budgets)
+skew, flat across the hierarchy     at most 100 ps (10 + 65 + 25 by the budgets)
 hold buffers                        under 10% of cell area at each level
 ==================================  =========================================
+
+The window was first set at 245 to 295 ps, with 50 ps of skew within a
+partition and 30 ps for the top's flops. Each partition has 260 to 270 clock
+gates, and the tree builder balances the gated branches against the free ones
+only coarsely, so the routed trees spread their sinks over 57.5 ps (passes)
+and 61.6 ps (frame), SRAM pins included, and their flops alone over 54.0 and
+50.1 ps. The budget was therefore derived again from the flat figures of the
+routed design. The window is widened to 65 ps, which holds both trees with
+3 ps to spare, and the top's share is cut to 25 ps so that the sum stays at
+the 100 ps flat limit. The flat figures against these budgets are in the
+clock and hold report.
 
 At the fast corner every partition's sink mean lies within 15 ps of the
 others', and the window there is set from the first routed trees. Each

@@ -158,12 +158,15 @@ flat-spef-cases:
 # committed: run this after the flat runs of a routed top, and the top's ECO
 # takes the new list. The ECO starts from the routed database each time, so
 # the list that built the top is the base: its pins stay, and a pin still
-# short has its shortfall added.
+# short has its shortfall added. The fast runs with coupling at its early
+# bound (FLAT_COUPLING=early) add the top's endpoints that miss 2 ps of
+# hold there, which the partitions' views do not show.
 BUDGET_MARGIN ?= 2.0
 BUDGET_FILE   := flow/bwt_top/eco_budget.txt
 .PHONY: budget-list
 budget-list:
 	$(PYTHON) scripts/budget_list.py $(if $(wildcard $(BUDGET_FILE)),--base $(BUDGET_FILE)) \
+	  --hold $(FLAT_DIR)/timing_func_fast_early --hold $(FLAT_DIR)/timing_shift_fast_early \
 	  $(BUDGET_FILE) $(BUDGET_MARGIN) \
 	  $(FLAT_DIR)/timing_func_slow $(FLAT_DIR)/timing_func_fast \
 	  $(FLAT_DIR)/timing_shift_slow $(FLAT_DIR)/timing_shift_fast
@@ -181,8 +184,16 @@ budget-list-cases:
 	@$(PYTHON) scripts/budget_list.py --base $(BUDGET_CASES)/base.txt $(FLAT_CASE_DIR)/budget_list_base.txt 2.0 \
 	  $(BUDGET_CASES)/func_slow $(BUDGET_CASES)/func_fast $(BUDGET_CASES)/shift_slow
 	@cmp $(BUDGET_CASES)/expected_base.txt $(FLAT_CASE_DIR)/budget_list_base.txt
+	@$(PYTHON) scripts/budget_list.py --base $(BUDGET_CASES)/base.txt --hold $(BUDGET_CASES)/hold_fast \
+	  $(FLAT_CASE_DIR)/budget_list_hold.txt 2.0 \
+	  $(BUDGET_CASES)/func_slow $(BUDGET_CASES)/func_fast $(BUDGET_CASES)/shift_slow
+	@cmp $(BUDGET_CASES)/expected_hold.txt $(FLAT_CASE_DIR)/budget_list_hold.txt
+	@! $(PYTHON) scripts/budget_list.py --hold $(BUDGET_CASES)/hold_short $(FLAT_CASE_DIR)/budget_list_short.txt 2.0 \
+	  $(BUDGET_CASES)/func_slow 2> $(FLAT_CASE_DIR)/budget_list_short.log
+	@grep -q "^budget_list: FAIL .* its last path is 1.2 ps, under the margin" $(FLAT_CASE_DIR)/budget_list_short.log
+	@test ! -e $(FLAT_CASE_DIR)/budget_list_short.txt
 	@! $(PYTHON) scripts/budget_list.py $(FLAT_CASE_DIR)/budget_list_bad.txt 2.0 \
 	  $(BUDGET_CASES)/func_slow $(BUDGET_CASES)/scan_slow 2> $(FLAT_CASE_DIR)/budget_list_bad.log
 	@grep -q "^budget_list: FAIL .* is of mode scan, not func or shift" $(FLAT_CASE_DIR)/budget_list_bad.log
 	@test ! -e $(FLAT_CASE_DIR)/budget_list_bad.txt
-	@echo "budget-list-cases: the three reports give the expected lists and the unknown mode fails, as it must"
+	@echo "budget-list-cases: the reports give the expected lists, and the unknown mode and the short hold report fail, as they must"

@@ -14,7 +14,7 @@ set limit(flat_skew)      100.0
 set limit(hold_share)      10.0
 set limit(slvt_share)      25.0
 
-set budget(window)        {245.0 295.0}
+set budget(window)        {220.0 285.0}
 set budget(pin)           240.0
 set budget(pin_match)      10.0
 set budget(top_offset)     30.0

@@ -359,7 +359,9 @@ foreach {side label} {max setup min hold} {
   foreach path_end [worst_ten $path_ends] {
     puts [path_row $path_end]
   }
-  report_checks -through $boundary -path_delay $side -group_path_count 10 -endpoint_path_count 1 \
+  # The file keeps forty, enough for the ECO's list of top endpoints short of
+  # hold (scripts/budget_list.py --hold).
+  report_checks -through $boundary -path_delay $side -group_path_count 40 -endpoint_path_count 1 \
     -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/${label}_boundary.txt
 }
 

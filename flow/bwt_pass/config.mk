@@ -34,7 +34,9 @@ IMAGE_RESOLUTION = 0.2
 # The route stage and the ECO left one M4 end-of-line keep-out marker
 # between the wire of u_order.g_group[1].g_bank[3].u_ram.read_data[35] and
 # the pin of read_data[31], an output of that SRAM that nothing reads, in
-# every attempt (see flow/common/route_fix.tcl).
+# every attempt up to a0716ee. The 160 unread SRAM outputs are now obstructed
+# while both route, and route_fix stays for any marker that is left.
+ROUTE_UNREAD_PIN_KEEPOUT = 1
 ROUTE_FIX        = 1
 
 # ECO

@@ -20,6 +20,7 @@ if {"fast_early" in $::env(STAGE_CORNERS)} {
 }
 source flow/common/setup.tcl
 source flow/common/clock_procs.tcl
+source flow/common/unread_pins.tcl
 
 # Round 1 (the eco stage) works on the routed database. Round 2 (the eco_fix
 # stage, where a level asks for it with ECO_FIX = 1) works on round 1's
@@ -196,6 +197,56 @@ if {[llength $hold_cells] == 0} {
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
+# Endpoints that the hold repair left
+# The repair backs a hold buffer out whenever it raises the slew at the pin
+# that drives it, however little. On an input path whose only cells are the
+# input buffer and the flop, every place for the buffer is such a pin, so
+# the pass's u_order.write_seed stayed at -9.0 ps at fast_early (RSZ-0064).
+# Each endpoint still under the margin gets delay cells of the first hold
+# cell straight ahead of it, one at a time, while its setup slack stays
+# above ECO_ENDPOINT_SETUP_FLOOR ps.
+set endpoint_cells 0
+set endpoint_names {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max [expr {$::env(ECO_HOLD_MARGIN) - 0.05}]] {
+  lappend endpoint_names [get_full_name [get_property $path_end endpoint]]
+}
+foreach endpoint_name $endpoint_names {
+  set pin [get_pins -quiet $endpoint_name]
+  set bterm NULL
+  if {$pin eq ""} {
+    set pin [get_ports $endpoint_name]
+    set bterm [$block findBTerm $endpoint_name]
+  }
+  set start_slack [get_property $pin slack_min]
+  set count 0
+  while {[get_property $pin slack_min] < $::env(ECO_HOLD_MARGIN)} {
+    if {$count == 4 || [get_property $pin slack_max] < $::env(ECO_ENDPOINT_SETUP_FLOOR)} {
+      puts [format "eco: %s left at %.1f ps of hold after %d cells" $endpoint_name [get_property $pin slack_min] $count]
+      break
+    }
+    if {$bterm eq "NULL"} {
+      set iterm [sta::sta_to_db_pin $pin]
+      set net_name [[$iterm getNet] getName]
+      lassign [[$iterm getInst] getLocation] x y
+    } else {
+      set net_name [[$bterm getNet] getName]
+      lassign [$bterm getFirstPinLocation] found x y
+    }
+    set name "endpoint_hold_$endpoint_cells"
+    insert_buffer -net $net_name -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -buffer_name $name -net_name ${name}_net
+    incr count
+    incr endpoint_cells
+  }
+  if {$count > 0} {
+    puts [format "eco: %s from %.1f to %.1f ps of hold with %d cells" $endpoint_name \
+      $start_slack [get_property $pin slack_min] $count]
+  }
+}
+puts "eco: $endpoint_cells delay cells at [llength $endpoint_names] endpoints under the hold margin"
+
 # Partition pin budgets
 # A level may name a file (ECO_BUDGET_FILE, written by scripts/budget_list.py
 # from the flat reports) of partition pins whose side at this level takes
@@ -242,6 +293,9 @@ foreach entry $budget_entries {
   lassign $entry pin_name lacking
   lassign [split $pin_name /] inst_name term_name
   set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
   set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $term_name]}]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "eco: budget pin $pin_name is not connected here"
@@ -443,10 +497,12 @@ foreach {all name} [regexp -all -inline {net:(\S+)} $marker_text] {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
+set keepouts [unread_pin_keepouts]
 detailed_route \
   -output_drc $reports/${out_stage}_route_drc.rpt \
   -droute_end_iter $::env(DROUTE_END_ITER) \
   -verbose 1
+remove_keepouts $keepouts
 write_db $level_dir/${out_stage}_route.odb
 extract ${out_stage}_route
 report_stage_summary ${out_stage}_route
