@@ -53,8 +53,9 @@ u_pass2    1,734    262    8 to 13     8 to 10     224.8    259.4    278.8    22
 u_pass3    1,734    262    8 to 13     8 to 10     224.7    259.4    278.8    224.6 to 282.0\*
 =========  =======  =====  ==========  ==========  =======  =======  =======  ================
 
-The means lie inside the specification's window of 245 to 295 ps from the pin,
-and the earliest flops lie up to 21.3 ps ahead of it.
+Every flop and SRAM pin lies inside the specification's window of 220 to
+285 ps from the pin, the earliest at 221.7 ps\* (a frame SRAM) and the latest
+at 283.3 ps (a frame flop).
 
 3 Insertion and skew
 ====================
