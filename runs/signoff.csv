@@ -16,6 +16,7 @@ bwt_frame,excepted_endpoints,0
 bwt_frame,exceptions,4
 bwt_frame,hold_slack_ns,0.008106
 bwt_frame,period_ns,0.8888
+bwt_frame,power_mw,83.096
 bwt_frame,setup_slack_ns,0.005715
 bwt_frame,synth_cells,32867
 bwt_frame,timed_endpoints,22798
