@@ -459,6 +459,11 @@ gds-%:
 views-%:
 	@$(MAKE) --no-print-directory LEVEL=$* views
 
+# A level's GDS and views come from one make. As two targets under -j, views
+# started the frame's ECO a second time while gds was still running it.
+level-%:
+	@$(MAKE) --no-print-directory LEVEL=$* gds views
+
 handoff-%:
 	@$(MAKE) --no-print-directory LEVEL=$* handoff
 
@@ -549,8 +554,8 @@ ci:
 # partitions' runs from their default folders under build/signoff.
 .PHONY: signoff
 signoff:
-	@$(MAKE) --no-print-directory gds-bwt_pass gds-bwt_frame views-bwt_pass views-bwt_frame
-	@$(MAKE) --no-print-directory gds-bwt_top views-bwt_top
+	@$(MAKE) --no-print-directory level-bwt_pass level-bwt_frame
+	@$(MAKE) --no-print-directory level-bwt_top
 	@$(MAKE) --no-print-directory handoff-bwt_pass handoff-bwt_frame handoff-bwt_top
 	@failed=0; \
 	for level in $(PARTITIONS) bwt_top; do \

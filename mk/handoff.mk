@@ -28,8 +28,8 @@ handoff: handoff-builds
 # The partitions come first, because the top reads their views and GDS. A
 # stage runs again only when the content of its inputs has changed.
 handoff-builds:
-	@$(MAKE) --no-print-directory gds-bwt_pass gds-bwt_frame views-bwt_pass views-bwt_frame
-	@$(MAKE) --no-print-directory gds-bwt_top views-bwt_top
+	@$(MAKE) --no-print-directory level-bwt_pass level-bwt_frame
+	@$(MAKE) --no-print-directory level-bwt_top
 	@$(MAKE) --no-print-directory handoff-bwt_pass handoff-bwt_frame handoff-bwt_top
 
 # Every file is checked before any is copied, and a level's folder appears
