@@ -169,4 +169,11 @@ hold buffers, share of cell area            pass 5.4%, frame 5.0%,      under 10
 
 With every coupling capacitor at its early bound (a neighbour switching the
 same way), flat hold reads -1.3 ps at FF on three paths from a pass output flop
-to the next pass's station at the top. No limit binds there.
+to the next pass's station at the top. No limit binds there. The partitions'
+timing views take the latest clock arrival for every clock-to-output arc, so
+they read hold across a boundary optimistic (by 6.5 ps with coupling
+grounded and 44.9 ps at the early bound on the worst such path). The
+engine's own views are written the same way, so hold at its ports is best
+judged on its netlist and SPEF rather than on its Liberty.
+The full clock and hold figures, each partition pin, link and boundary
+included, are in ``doc/clock_hold_report.rst``.

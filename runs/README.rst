@@ -44,6 +44,8 @@ T-8     bwt_top    route      49d7c22   0.0          0         +2.1         0   
 T-9     bwt_top    eco_fix    98d723a   0.0          0         +3.0         0         0      16,234       2,956
 T-10    bwt_top    eco_fix    f151f9b   0.0          0         +3.0         0         0      16,234       2,956
 P-9     bwt_pass   route_fix  85a7c03   +4.6         0         +6.4         0         0      33,602       4,566
+P-10    bwt_pass   route_fix  0b3c557   +4.6         0         +6.5         0         0      33,608       4,566
+F-7     bwt_frame  eco        0b3c557   +4.7         0         +8.1         0         0      36,398       4,894
 ======  =========  =========  ========  ===========  ========  ===========  ========  =====  ===========  ===============
 
 T-10 ran T-9's two ECO rounds again at the same 7 threads, in a worktree of
@@ -52,6 +54,11 @@ netlist byte for byte (``tenth_pass.rst``, section 5). P-9 rebuilt the pass
 from an empty build folder at 85a7c03 with the pinned thread counts and
 wrote P-8's DEF, netlist and views byte for byte (section 6); its figures
 are P-8's sign-off figures.
+
+P-10 and F-7 are the partitions of the release rebuild from a fresh clone
+with an empty build folder (``eleventh_pass.rst``, section 9). The pass's
+route and ECO route ended with no marker, so its ``route_fix`` stage passed
+the database on unchanged.
 
 P-1 is the first placement, timed again with scan_en and test_mode held at 0
 and with the strap budget of the time. The flow's own report of that run read
@@ -74,21 +81,27 @@ bwt_top    13     10         178           104    \-
 
 The records are these:
 
+* ``eleventh_pass.rst``: the new locked limits, the frame's and the top's
+  sign-off PASS on the databases of record with the project's scripts on
+  them, the causes and fixes of hold at the early coupling bound and of the
+  pass's routing marker, the clock budget derived again, the idle-period
+  check for a pass mutant, the clock targets one corner a session, and the
+  release rebuild from a fresh clone; ``signoff_bwt_frame.log`` and
+  ``signoff_bwt_top.log`` are the console output of the frame's and the top's
+  runs there,
 * ``tenth_pass.rst``: the flat shift sessions with ``SE`` unknown at the
   clock gates and the probe of the kit's gate view, the hand-off files and
   the top's views, the partitions' views set beside flat timing for hold
   across a boundary, the pinned thread counts and a repeat of T-9's ECO;
   ``handoff/`` holds the budget and latency files of the runs of record,
   written by ``flow/common/handoff.tcl``, and the manifest of each level's
-  hand-off folder, which ``make handoff`` wrote from the same builds at
-  9abbdfb with ``mk/handoff.mk`` not yet committed,
+  hand-off folder, which ``make handoff`` wrote from the same builds
+  (eleventh pass),
 * ``ninth_pass.rst``: the frame's ECO again on the a0716ee scripts and its
   sign-off run, the top from its floorplan on the a0716ee pass and that
   frame (T-8) with its sign-off run and the flat clock, timing, scan and
   reset figures, then its ECO again with the new budget list and its own
-  nets at the early bound (T-9), with the same runs on it;
-  ``signoff_bwt_frame.log`` and ``signoff_bwt_top.log`` are the console
-  output of the frame's and T-9's runs there,
+  nets at the early bound (T-9), with the same runs on it,
 * ``eighth_pass.rst``: every level rebuilt on a new machine from the
   committed files, the partitions' ECO at ``fast_early`` with their own
   coupling at its early bound, the pass's sign-off failing on slew behind
