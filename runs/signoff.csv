@@ -61,7 +61,7 @@ bwt_top,exceptions,16
 bwt_top,hold_slack_ns,0.002952
 bwt_top,max_delays_ns,0.8888
 bwt_top,period_ns,0.8888
-bwt_top,power_mw,358.493
+bwt_top,power_mw,441.589
 bwt_top,setup_slack_ns,0
 bwt_top,synth_cells,10745
 bwt_top,timed_endpoints,22656

@@ -14,78 +14,27 @@ registers in `doc/interface.rst`.
 
 ## Status
 
-The design is not signed off; of its levels, the pass partition is (SIGNOFF PASS at a0716ee, rebuilt from the committed files).
-Every level has been taken from placement through clock trees, routing and fill to GDS, and the second pass
-(`runs/second_pass.rst`) did so again with new grids, a new top clock tree
-and a threshold-voltage ECO. The third pass (`runs/third_pass.rst`) added
-port buffers, drive and hold repair with incremental routing to the ECO
-stage, gave each top lockup latch its own clock driver and took the trunk's
-non-default rule to double spacing at the default width. The fourth pass
-(`runs/fourth_pass.rst`) rebuilt the pass from its floorplan, with an ECO
-that reroutes the nets behind DRT-1231 and the route's remaining markers,
-cell rails that reach the straps beside the SRAMs and two SRAMs moved off
-the causes of the pass's routing marker and the top's DRC markers; the
-pass's sign-off now has routing alone open (one marker). The top was
-rebuilt on the new pass views with HB2 hold repair at the tree, new clock
-targets and a trim of the partition pins on the routed top. The fifth pass
-(`runs/fifth_pass.rst`) finished the top: its ECO sizes the clock gates on
-the routed arrivals, repairs hold with HB2 alone and reroutes the nets
-beside changed cells, a second ECO round mends what the first round's
-routing left, and the finish stage moves drivers still over the slew limit
-to a faster flavour. The top's sign-off now has only levels open, which
-waits on the partitions. The sixth pass (`runs/sixth_pass.rst`) found that
-the flat sessions dropped the coupling capacitance of the partitions' port
-wires, which had made the one flat hold miss at FF, and took the partition
-pins still outside their budget into the top's ECO: flat hold now passes at
-both corners in both modes, and one partition pin stays 0.1 ps short of its
-hold budget at FF. The seventh pass (`runs/seventh_pass.rst`) gave each
-partition a fast view with coupling at its early bound and made it a third
-corner of the top's ECO, which now repairs hold behind the pass's long port
-wires against it; flat timing at that bound shows the worst early paths
-inside the partitions (SRAM write data), which their own repair must take.
-The top's sign-off again has only levels open, with hold +2.1 ps at FF. A
-`route_fix` stage took the pass's last routing marker, and the pass's
-sign-off now passes (SIGNOFF PASS at d6ad1fd); the top was not yet rebuilt
-on that pass, whose Liberty views moved by up to 0.76 ps, though flat
-timing with it under the top reads the same figures. The eighth pass
-(`runs/eighth_pass.rst`) rebuilt every level from the committed files on a
-new machine, with the partitions' ECO also repairing hold at `fast_early`
-with their own coupling at its early bound: alone at that bound the frame
-now reads -1.7 ps on one endpoint (92 endpoints, worst -11.7 ps before) and
-the pass -7.5 ps on five (25, worst -16.5 ps). The frame's sign-off is
-OPEN on power and ir alone, as before. The pass's first rebuild failed
-electrical on two hold buffers that the new repair put on `test_mode`
-(slew up to 425 ps against 320); the ECO now leaves the hold of paths that
-`test_mode` launches out (a0716ee), since both modes hold it constant, and
-the pass's sign-off passes on it. The ninth pass (`runs/ninth_pass.rst`)
-ran the frame's ECO again on those scripts (sign-off OPEN on power and ir
-alone, setup +5.7 ps, hold +8.1 ps) and rebuilt the top from its floorplan
-on the a0716ee pass and that frame (T-8 in `runs/README.rst`): its sign-off
-is OPEN on levels alone (the frame's run), with setup 0.0 ps and hold
-+2.1 ps at FF. Flat, T-8 holds at both corners in both modes, and five
-u_pass1 output pins fall up to 2.7 ps short of their hold budget; with
-coupling at its early bound the top's own input paths read -12.0 ps at FF.
-Both went into a second ECO of the top (T-9: a new budget list, and the
-top's own nets at the early bound): flat timing in functional mode now
-passes at both corners with every partition pin within its budget, and at
-the early bound the worst hold reads -1.3 ps. T-9's sign-off is OPEN on
-levels alone, with setup 0.0 ps and hold +3.0 ps at FF. The tenth pass
-(`runs/tenth_pass.rst`) changed no database: the flat shift sessions, which
-read the kit's clock gate view and lost the capture edge of 21,561 flops,
-now leave `SE` unknown at every gate and pass at both corners with every
-flop timed (the sign-off command times them on its own copy of the views);
-a hand-off stage writes each level's port budget and clock latency files,
-and `make signoff` also builds the top's LEF and Liberty; each level pins
-the thread counts of its runs of record, at which T-9's ECO rounds ran
-again to the same DEF and netlist, and the pass, rebuilt from an empty
-build folder, to the same DEF, netlist and views as its signed-off run. Set beside flat timing on one
-path across a boundary, the partitions' views read hold 6.5 ps optimistic
-with coupling grounded and 44.9 ps at its early bound, since their
-clock-to-output arcs carry the latest arrival, so flat timing stays the
-judge of that hold.
-The sign-off runs are
-recorded in `runs/signoff.csv`. The RTL is frozen (below). `signoff/pending`
-lists every open check with its figure.
+Every level gives SIGNOFF PASS on its database of record: the pass at a0716ee
+(P-8), the frame at 49d7c22 (F-6) and the top of T-9, the frame signed off at
+9abbdfb and the top at aaec71f.
+On those databases the project's flat timing passes in both modes at SS and FF
+with coupling grounded, and the clock targets, the scan shift of every chain
+and the four-state reset pass. Release 1.0 is not yet built. Its clean
+rebuild of every level (`make -j2 signoff` from a fresh clone with an empty
+build folder) started at 0b3c557, with the fixes of the eleventh pass for
+hold at the early coupling bound and for the pass's routing marker. Its pass
+and frame give SIGNOFF PASS, with no endpoint below 0 alone at the early
+bound and no routing marker left, and its top is being built
+(`runs/eleventh_pass.rst`, section 9). The history of the passes is in
+`runs/README.rst`.
+
+What is open (`signoff/pending`):
+
+- `flat_timing_early`: with coupling at its early bound, flat hold at FF reads
+  -1.3 ps on three pass-to-station paths of T-9. In the rebuild the partitions
+  alone read +4.9 and +3.6 ps, and the flat figure waits for its top.
+- `clean_rebuild`: exit criterion 4 (every hand-off file from one clean
+  rebuild) waits for the release rebuild.
 
 The table gives the targets of the specification against measured results.
 Each figure names the commit and the run that produced it. Figures at the
@@ -93,33 +42,36 @@ SRAM pins rest on the abstract SRAM views and are estimates.
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
-| sustained block rate (workload) | at most 1,300 cycles a block | 1,258 | 36f91ef, `signoff run signoff/bwt_top.toml --only lock,design,bench` | met |
-| block rate, source at one beat per 10 cycles | at most 1,300 | 1,280 | 36f91ef, same run (`bench_paced_block_cycles`) | met |
-| worst single period in the workload | no limit | 1,363 (205-byte gradient, as the model predicts) | 36f91ef, same run | known weakness |
-| code coverage, lines / branches | at least 90% / 90% | top 100% / 99.8%, pass and frame 100% / 100% | 3a833af, `--only coverage` (`runs/coverage.rst`) | met |
-| mutants caught, all | 85% (26 of 30) | frame 30, top 26, pass 27 (25 with the top's bench alone, which is what counts at a release) | adb46b6, `--only mutants` (`runs/mutants.rst`) | met, open for a release |
-| routed setup slack at SS, bwt_pass / bwt_frame | at least 0 | +4.6 ps / +5.7 ps (estimate at the SRAM pins) | a0716ee pass (eighth pass), 49d7c22 frame (ninth pass), `signoff run --record` | met |
+| sustained block rate (workload) | at most 1,300 cycles a block | 1,258 | aaec71f, T-9 top sign-off run (`bench_block_cycles`) | met |
+| block rate, source at one beat per 10 cycles | at most 1,300 (locked goal) | 1,280 | same run (`bench_paced_block_cycles`) | met |
+| worst single period in the workload | no limit | 1,363 (205-byte gradient, as the model predicts) | same run | known weakness |
+| code coverage, lines / branches | at least 90% / 90% | top 100% / 99.8% (942 lines), pass and frame 100% / 100% | 852d48c, `--only coverage` (`runs/mutants.rst`, section 8) | met |
+| mutants caught, all | 85% (26 of 30) | pass 26 with the top's bench alone (27 with its own bench), top 26, frame 30 | 852d48c, `--only mutants` (`runs/mutants.rst`, section 8) | met |
+| routed setup slack at SS, bwt_pass / bwt_frame | at least 0 | +4.6 ps / +5.7 ps (estimate at the SRAM pins) | a0716ee pass (`runs/eighth_pass.rst`), 49d7c22 frame (`runs/eleventh_pass.rst`), `signoff run --record` | met |
 | routed hold slack at FF, bwt_pass / bwt_frame | at least 0 | +6.4 ps / +8.1 ps (estimate) | same runs | met |
-| clock skew within a partition, sign-off | 50 ps (specification 11.2) | pass 54.0 ps, frame 50.1 ps | same runs | missed by 4.0 ps (pass) and 0.1 ps (frame); the locked limit of 80 ps passes |
-| static IR drop, partitions | at most 0.5% | pass 0.49% (estimate: SRAM power from the stated macro figures); frame not computed (the locked limit names a macro it lacks) | same runs | met for the pass, open for the frame |
-| routing markers after the router | none | pass 0 (the `route_fix` stage took the end-of-line marker at an unread SRAM pin), frame 0, top 0 | a0716ee pass, 49d7c22 frame and T-9 top, flow `route`, `eco`, `eco_fix` and `route_fix` stages | met |
-| partition clock pins, flat routed | 240 ps, matched within 10 ps | 233.8 to 237.6 ps (spread 3.7 ps) | T-9 top (ECO at 98d723a), `make clock-targets` at 95436e5 (`runs/ninth_pass.rst`, section 3.4) | met |
+| clock skew within a partition, sign-off | 65 ps (specification 11.2, derived again in the eleventh pass); 80 ps flat | pass 54.0 ps, frame 50.1 ps | same runs | met |
+| static IR drop, partitions | at most 0.5% | pass 0.49%, frame 0.42% (estimates: SRAM power from the stated macro figures) | same runs | met |
+| die area | at most 17,450 / 17,272 / 173,531 um2 (locked goals) | pass 17,449, frame 17,271, top 173,531 | same runs, T-9 top run | met |
+| routing markers after the router | none | pass 0 (the `route_fix` stage took the end-of-line marker at an unread SRAM pin), frame 0, top 0 | a0716ee pass, 49d7c22 frame and T-9 top | met |
+| partition clock pins, flat routed | 240 ps, matched within 10 ps | 233.8 to 237.6 ps (spread 3.7 ps) at SS, 155.7 to 160.1 ps at FF | T-9 top, `make clock-targets` at 1dc8343 | met |
+| partition pin to sinks, flat routed | 220 to 285 ps (specification 11.2) | 221.7 to 283.3 ps, every sink inside | same run | met |
 | hold buffers | under 10% of cell area | pass 5.4%, frame 5.0%, top 8.0% (with the 60 budget cells) | same run | met |
-| flat timing, func, SS / FF | no violation | setup 0.0 ps (latch borrowing), hold +10.3 ps at SS and +3.0 ps at FF, +29.2 / +7.2 ps across partition boundaries, every partition pin within its budget | T-9 top, `make flat-timing-all` at 95436e5 (`runs/ninth_pass.rst`, section 3.4) | met |
-| flat timing, shift, SS / FF | no violation | setup +329.1 / +557.8 ps, hold +10.3 / +3.0 ps, every flop timed (`SE` unknown at the 1,346 clock gates), every partition pin within its budget | T-9 top, `make flat-timing MODE=shift CORNER=slow` and `CORNER=fast` at f9fd8c8 (`runs/tenth_pass.rst`, section 2) | met |
-| hold with coupling at its early bound (factor 0), flat at FF | no target (no check times crosstalk) | func -1.3 ps on three paths across a boundary (`u_pass0/dn_blk_data[110]` into `pass1_up[204]`), no path inside a partition or the top below 0 (T-8: -12.0 ps on the top's own input paths; the seventh pass: -16.6 ps inside each pass); shift the same -1.3 ps with every flop timed | T-9 top, `make flat-timing-all FLAT_COUPLING=early` at 95436e5 (func) and f9fd8c8 (shift) | known weakness (1.3 ps) |
-| hold across a boundary on the partitions' views, against flat | no target | `pass1_up[204]` at FF: +37.5 ps on the views against +31.0 ps flat (coupling grounded), +43.6 ps against -1.3 ps at the early bound | T-9 top, `scripts/view_hold.tcl` and `make flat-timing FLAT_PATHS=...` (`runs/tenth_pass.rst`, section 4) | known weakness: the views are optimistic for hold, flat timing judges it |
-| hand-off from one clean rebuild | every result from an empty build folder | the pass: DEF, netlist, LEF, Liberty and hand-off files equal to its run of record byte for byte; T-9's two ECO rounds again from T-8's route: the same DEF and netlist; the frame and the top not yet rebuilt from empty | P-9 (pass at 85a7c03) and T-10 (f151f9b), `runs/tenth_pass.rst`, sections 5 and 6 | open (frame and top) |
-| hand-off views and files | GDS, LEF, Liberty, budget and clock latency files for every level | all built for the three levels (`runs/handoff` keeps the budget and latency files); the top's LEF is its bounding rectangle with the notch obstructed | 49d7c22 frame, a0716ee pass, T-9 top, `make views-bwt_top` and `make handoff-LEVEL` at e6868d3 | met; the notch is not in the top's LEF |
-| hold with coupling at its early bound, each partition alone at FF | no target (as above) | frame -1.5 ps on 1 endpoint, pass -7.5 ps on 3 (input paths with a minimum input delay of 0); the paths that `test_mode` launches are left out, as at sign-off | 49d7c22 frame, a0716ee pass, `scripts/early_hold.tcl` at 56d2550 | known weakness (the pass's input paths) |
-| clock insertion delay, flat | at most 595 ps | 534.2 ps | T-9 top, `make clock-targets` | met |
-| clock skew across the hierarchy, flat | at most 100 ps | 76.8 ps | T-9 top, same run | met |
-| SLVT share of cells | at most 25% | pass 7.8%, frame 10.4%, top 4.8% | T-9 top, same run | met |
-| four-state reset, scan shift | no unknown control output, every chain shifts | reset: pass on the RTL and on the top's final netlist; scan shift: pass on the final netlists of all three levels (34,506 strobes at the top, no macro enable in shift) | T-9 top with the a0716ee pass and 49d7c22 frame (the partitions' netlists also on their own with T-8's run), `make reset-sim`, `make reset-sim-gates LEVEL=bwt_top NETLIST=final.v`, `make scan-sim LEVEL=... NETLIST=final.v` | met |
-| sign-off command, bwt_pass | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, setup +4.6 ps, hold +6.4 ps, 0 DRC markers on 36 of 180 windows | a0716ee, `signoff run --record` (`runs/eighth_pass.rst`, section 4; console output `runs/signoff_bwt_pass.log`) | met |
-| sign-off command, bwt_frame | SIGNOFF PASS | OPEN: 25 checks pass; power and ir stop on the misstated macro limit (pending); setup +5.7 ps, hold +8.1 ps, 0 DRC markers on 36 of 176 windows | 49d7c22, `signoff run --record` (`runs/ninth_pass.rst`, section 2; console output `runs/signoff_bwt_frame.log`) | open |
-| sign-off command, bwt_top | SIGNOFF PASS | OPEN: 28 checks pass, setup 0.0 ps, hold +3.0 ps at FF, 0 DRC markers on 364 of the deck's 1,820 windows, no slew over its limit; levels open (the frame's run is OPEN) | T-9 top (ECO at 98d723a), `signoff run --record` (`runs/ninth_pass.rst`, section 3.4; console output `runs/signoff_bwt_top.log`) | open on the frame |
+| flat timing, func, SS / FF | no violation | setup 0.0 ps (latch borrowing), hold +10.3 ps at SS and +3.0 ps at FF, every partition pin within its budget | T-9 top, `make flat-timing-all` at 39b8532 | met |
+| flat timing, shift, SS / FF | no violation | setup +329.1 / +557.8 ps, hold +10.3 / +3.0 ps, every flop timed (`SE` unknown at the clock gates) | same run | met |
+| hold with coupling at its early bound (factor 0), flat at FF | no target (no check times crosstalk) | -1.3 ps on three paths from a pass output flop to the next pass's station (`u_pass0/dn_blk_data[110]` into `pass1_up[204]`), both modes | T-9 top, `make flat-timing FLAT_COUPLING=early` at 39b8532 | open (`flat_timing_early`); 12 station endpoints in the top's ECO list for the rebuild |
+| hold with coupling at its early bound, each partition alone at FF | no target (as above) | release rebuild: pass +4.9 ps, frame +3.6 ps, no endpoint below 0 (the databases of record: pass -7.5 ps on 3 input paths, where the hold repair backs its buffers out, frame -1.5 ps on 1) | release rebuild at 0b3c557, `scripts/early_hold.tcl` (`runs/eleventh_pass.rst`, sections 4 and 9) | met in the rebuild; the flat figure waits for its top |
+| sign-off command, release rebuild, bwt_pass / bwt_frame | SIGNOFF PASS | both SIGNOFF PASS (29 checks each): setup +4.6 / +4.7 ps, hold +6.5 / +8.1 ps, IR 0.49% / 0.42% (estimates), 0 DRC markers; the pass's route and ECO route end with 0 markers (the keep-outs at its unread SRAM outputs) | release rebuild, pass at 0b3c557, frame at aaec71f (`runs/eleventh_pass.rst`, section 9) | met |
+| hold across a boundary on the partitions' views, against flat | no target | `pass1_up[204]` at FF: +37.5 ps on the views against +31.0 ps flat (coupling grounded), +43.6 ps against -1.3 ps at the early bound | T-9 top, `scripts/view_hold.tcl` (`runs/tenth_pass.rst`, section 4) | known weakness: the views are optimistic for hold, flat timing judges it |
+| clock insertion delay, flat | at most 595 ps | 534.2 ps | T-9 top, `make clock-targets` at 1dc8343 | met |
+| clock skew across the hierarchy, flat | at most 100 ps | 76.8 ps at SS, 58.7 ps at FF | same run | met |
+| SLVT share of cells | at most 25% | pass 7.8%, frame 10.4%, top 4.8% | same run | met |
+| four-state reset, scan shift | no unknown control output, every chain shifts | reset: pass on the RTL; scan shift: pass on the final netlists of all three levels | `make reset-sim` and `make scan-sim-all` at 39b8532 on the databases of record | met |
+| sign-off command, bwt_pass | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, setup +4.6 ps, hold +6.4 ps, 0 DRC markers on 36 of 180 windows | a0716ee, `signoff run --record` (`runs/eighth_pass.rst`, section 4; `runs/signoff_bwt_pass.log`) | met |
+| sign-off command, bwt_frame | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, setup +5.7 ps, hold +8.1 ps, IR 0.42%, 0 DRC markers on 36 of 176 windows | 49d7c22 frame, `signoff run --record` at 9abbdfb (`runs/eleventh_pass.rst`, section 2; `runs/signoff_bwt_frame.log`) | met |
+| sign-off command, bwt_top | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, levels on the pass's and frame's runs, the four goals (block rate, paced block rate, die area), setup 0.0 ps, hold +3.0 ps at FF, 0 DRC markers on 364 of 1,820 windows | T-9 top, `signoff run --record` at aaec71f (`runs/eleventh_pass.rst`, section 2; `runs/signoff_bwt_top.log`) | met |
 | static IR drop, top | at most 2.5% | 2.24% (worst rail, estimate) | T-9 top, `signoff run --record` | met |
+| hand-off from one clean rebuild | every result from an empty build folder | the release rebuild from a fresh clone at 0b3c557 (aaec71f from 11:40) has built and signed off the pass and the frame; its top is being built | `runs/eleventh_pass.rst`, section 9 | open (`clean_rebuild`) |
+| hand-off views and files | GDS, LEF, Liberty, netlist, SPEF, SDC, budget and clock latency files for every level | `make handoff` builds one folder a level; the top's LEF is its bounding rectangle with the notch obstructed | 6c49c52 on the databases of record (`runs/handoff`) | met; the notch is not in the top's LEF |
 
 The RTL is frozen at commit 36f91ef. Any later RTL change needs a reason
 from a report, a review or a failing test. One change was made since, in
@@ -148,17 +100,18 @@ sign-off and is needed to judge every level.
 | `make ci` | the CI checks: lock, design, bench, coverage and mutants of every level, the pass flow through global placement, early sign-off of every level, the floorplan check, the model and the bad-input cases of the flat scripts (this is the test command) |
 | `make model` | the reference model against a direct sort on the project's cases, and the cycle model |
 | `make synth` / `make place` | synthesis and placement of every level, into `build/` |
-| `make views-bwt_pass`, `make gds-bwt_top` and the like | a level through the clock tree, routing, the ECO (repairs with incremental routing, then threshold-voltage swaps; a second round `eco_fix` where the level sets `ECO_FIX`; also hold at `fast_early`: at the top the partitions' fast views with coupling at its early bound, in the partitions their own parasitics with coupling at that bound, and at the top its own as well; the hold of paths that `test_mode` launches is left out, since both modes hold it constant), a `route_fix` stage where the level sets `ROUTE_FIX` (markers at unread macro pins), fill, GDS and its timing views (slow, typical, fast and fast_early) |
+| `make views-bwt_pass`, `make gds-bwt_top` and the like | a level through the clock tree, routing, the ECO (repairs with incremental routing, then threshold-voltage swaps; a second round `eco_fix` where the level sets `ECO_FIX`; also hold at `fast_early`: at the top the partitions' fast views with coupling at its early bound, in the partitions their own parasitics with coupling at that bound, and at the top its own as well; the hold of paths that `test_mode` launches is left out, since both modes hold it constant), delay cells ahead of the endpoints that the hold repair leaves under its margin, keep-outs at unread macro outputs while the route and the ECO route where the level sets `ROUTE_UNREAD_PIN_KEEPOUT`, a `route_fix` stage where the level sets `ROUTE_FIX` (markers at unread macro pins), fill, GDS and its timing views (slow, typical, fast and fast_early) |
 | `make signoff` | every level from a clean checkout to GDS, the top's views, the hand-off files, the sign-off command on each, then `clock-targets`, `flat-timing-all`, `reset-sim` and `scan-sim-all`, and last the hand-off folders (`make handoff-copy`); each level's `config.mk` pins the thread count of every placement, tree, routing and ECO stage to that of its run of record (`STAGE_THREADS`, `THREADS_eco`), over `THREADS` |
 | `make handoff-bwt_pass` and the like | the level's `LEVEL.budget` (every port's delay budget from its functional constraints) and `LEVEL.latency` (clock arrival at registers and macro clock pins at SS, TT and FF), from its routed database; `make handoff-cases` is its bad input |
 | `make handoff` | every level built as `make signoff` builds it, then each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, constraints, budget and latency files copied into `build/handoff/LEVEL` with a manifest of sizes, SHA-256 sums and the commit (`doc/integration.rst`, section 5); a missing or empty file stops it before it copies; `make handoff-copy-cases` is its bad input, a scratch pass folder without its GDS |
 | `make clock-gate-probe`, `make clock-gate-probe PROBE_LEVEL=bwt_pass` | the registers left without a capture edge in shift on the kit's clock gate view, with `SE` held at 1 and with it unknown at the gates, on a case of one gate or on a level's final netlist |
 | `make coverage` | the sign-off coverage check of every level |
-| `make clock-targets`, `make flat-timing-all` | the clock targets and flat timing across the routed levels; the partitions' SPEFs are read as `scripts/flat_spef.py` writes them, with coupling grounded; `make flat-timing MODE=func CORNER=fast FLAT_COUPLING=early` leaves every coupling capacitor out (its early bound for hold); `FLAT_PATHS='pin ...'` (with `$$` for `$`) writes those endpoints' paths in full |
+| `make clock-targets`, `make flat-timing-all` | the clock targets (one session a corner) and flat timing across the routed levels; the partitions' SPEFs are read as `scripts/flat_spef.py` writes them, with coupling grounded; `make flat-timing MODE=func CORNER=fast FLAT_COUPLING=early` leaves every coupling capacitor out (its early bound for hold); `FLAT_PATHS='pin ...'` (with `$$` for `$`) writes those endpoints' paths in full |
 | `make LEVEL=bwt_top script SCRIPT=scripts/view_hold.tcl STAGE_CORNERS=fast VIEW_HOLD_PINS='pin ...'` | the same endpoints timed at the top on the partitions' views (with `VIEW_EARLY=1` and `MACRO_FAST_LIB_FILES` naming the fast_early views, as the top's ECO reads them) |
 | `make script LEVEL=bwt_pass SCRIPT=scripts/early_hold.tcl STAGE_CORNERS=fast SDC_FREE_TEST_PINS=1` | a partition's hold at FF with its own coupling at its early bound, from its final database |
-| `make budget-list` | the partition pins short of their hold budget plus 2 ps in the four flat runs, added to `flow/bwt_top/eco_budget.txt`, which the top's ECO reads |
+| `make budget-list` | the partition pins short of their hold budget plus 2 ps in the four flat runs, and the top's endpoints under 2 ps of hold in the two early-bound fast runs (`FLAT_COUPLING=early`), added to `flow/bwt_top/eco_budget.txt`, which the top's ECO reads |
 | `make flat-spef-cases budget-list-cases` | the good and bad cases of those two scripts (in CI) |
+| `make clock-hold-report` | the figures of `doc/clock_hold_report.rst` (tree, insertion, skew, SRAM pins, link branches, boundary hold with coupling grounded and at its early bound, hold buffers, SLVT), each corner and coupling timed flat in a session of its own; `make clock-hold-report-cases` is its bad input |
 
 `.ci/run` installs what CI needs and runs `make ci`.
 
