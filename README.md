@@ -16,8 +16,9 @@ registers in `doc/interface.rst`.
 
 Every level gives SIGNOFF PASS on its database of record: the pass at a0716ee
 (P-8), the frame at 49d7c22 (F-6) and the top of T-9, the frame signed off at
-9abbdfb and the top at aaec71f.
-On those databases the project's flat timing passes in both modes at SS and FF
+9abbdfb and the top at aaec71f. Those databases were built by the scripts of
+earlier commits (P-8 and F-6 at a0716ee and 49d7c22, T-9's ECO at 98d723a);
+the committed scripts build the release rebuild's. On those databases the project's flat timing passes in both modes at SS and FF
 with coupling grounded, and the clock targets, the scan shift of every chain
 and the four-state reset pass. Release 1.0 is not yet built. Its clean
 rebuild of every level (`make -j2 signoff` from a fresh clone with an empty
