@@ -347,24 +347,59 @@ but for hold at ``fast_early``, which the new step mended.
 9.3 The top
 -----------
 
-The top started from synthesis at 11:41 on the rebuild's partition views and
-was in its detailed route at 12:05. Its figures will be recorded with its
-sign-off.
+The top ran from synthesis at 11:41 on the rebuild's partition views. Each
+ECO round stopped once on DRT-1231 at a pin that it had not touched
+(``u_ingest_buffer.g_ring[9].entry[7]`` D, then ``frame_up[124]`` SE) and
+routed clean on its retry. The table gives the stage times in seconds.
 
+=====  =========  ============  =====  ===  ===  =====  ===============  ===============  ======
+synth  floorplan  global_place  place  cts  grt  route  eco              eco_fix          finish
+=====  =========  ============  =====  ===  ===  =====  ===============  ===============  ======
+14     12         551           145    495  60   2,825  2,804 + 3,326    1,000 + 2,505    83
+=====  =========  ============  =====  ===  ===  =====  ===============  ===============  ======
+
+The route ran 6,687, 839, 699, 32, 11, 11 and then 0 markers, and both ECO
+rounds ended with 0. The first round's budget step put one delay cell ahead
+of each of the 12 station endpoints of the new list, adding 19 to 23 ps
+each. The finish stage reads setup 0.0 ps at SS, hold +2.0 ps at FF, 16,288
+cells, 2,960.3 um2 of cells, hold buffers 7.8% and 4.7% SLVT.
+
+Flat timing on the rebuild's three levels (``make flat-timing`` in the
+clone at fe8c769) gave these results. The make run had by then moved on to
+its sign-off runs, which had not finished at the time of this record.
+
+=====================  ===========================================  ======
+run                    result                                       state
+=====================  ===========================================  ======
+func, FF, grounded     setup 0.0 ps, hold +2.0 ps, every partition  PASS
+                       pin within its budget
+func, SS, grounded     setup 0.0 ps, hold +8.6 ps; ``u_frame``      FAIL
+                       outputs ``in_ready`` and ``out_valid`` use
+                       460.6 and 455.8 ps against their 444 ps
+                       budget
+func and shift, FF,    hold -1.2 ps at ``pass1_up[209]``, and       FAIL
+early bound            seven more station endpoints below 0 (none
+                       of the 12 listed), 18 pins under their
+                       budget of 0
+=====================  ===========================================  ======
+
+The 12 listed endpoints were mended, but other station endpoints of this
+top now miss by up to 1.2 ps at the early bound, so the list has to grow
+from this top's flat runs as it did from T-9's. ``u_frame/out_valid`` was
+last over its upper budget on the fifth pass's top, behind an AND5 gate that
+drove a long wire at the top; the ECO's resize of that gate (``ECO_RESIZE``,
+``_14708_`` to AND5x2) was applied in this top too. The paths of both pins
+have not been read yet, and T-9 had both within budget.
 
 10 Not run
 ==========
 
-* The release rebuild's top had reached its detailed route at the time of
-  this record. Its ECO rounds, its sign-off, the flat timing of both modes
-  at both corners (grounded and at the early bound), the clock targets, the
-  scan shift and the four-state reset on the rebuild's databases, and the
-  hand-off folders of ``make handoff`` from it are the next work.
+* The release rebuild's sign-off runs, flat timing in shift mode at SS, the
+  clock targets, the scan shift and the four-state reset on its databases,
+  and its hand-off folders had not run at the time of this record.
 * ``signoff run --release`` was not run at any level.
 * The pass's routing marker fix was judged only by the rebuild's route and
   ECO route; the keep-outs were not tried at the frame or the top, which
   routed with no marker before.
-* The T-9 top was not rebuilt with the 12 station endpoints of its new ECO
-  list; they are judged on the rebuild's top.
 * The frame's mutation check, the gate-level simulation and the scan and
   four-state benches were not run with the idle-period check.

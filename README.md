@@ -25,15 +25,21 @@ rebuild of every level (`make -j2 signoff` from a fresh clone with an empty
 build folder) started at 0b3c557, with the fixes of the eleventh pass for
 hold at the early coupling bound and for the pass's routing marker. Its pass
 and frame give SIGNOFF PASS, with no endpoint below 0 alone at the early
-bound and no routing marker left, and its top is being built
-(`runs/eleventh_pass.rst`, section 9). The history of the passes is in
+bound and no routing marker left. Its top is routed through both ECO rounds
+with hold +2.0 ps at FF, but flat it has two frame output pins over their
+upper budget at SS and -1.2 ps of hold on other station paths at the early
+bound, and its sign-off runs had not finished (`runs/eleventh_pass.rst`,
+section 9). The history of the passes is in
 `runs/README.rst`.
 
 What is open (`signoff/pending`):
 
 - `flat_timing_early`: with coupling at its early bound, flat hold at FF reads
   -1.3 ps on three pass-to-station paths of T-9. In the rebuild the partitions
-  alone read +4.9 and +3.6 ps, and the flat figure waits for its top.
+  alone read +4.9 and +3.6 ps and the 12 listed station endpoints are mended,
+  but other station endpoints of its top read down to -1.2 ps.
+- `flat_budget_rebuild`: flat at SS, the rebuild's top takes 460.6 and 455.8 ps
+  of the 444 ps output budget of `u_frame/in_ready` and `u_frame/out_valid`.
 - `clean_rebuild`: exit criterion 4 (every hand-off file from one clean
   rebuild) waits for the release rebuild.
 
