@@ -163,7 +163,9 @@ flat-spef-cases:
 # the list that built the top is the base: its pins stay, and a pin still
 # short has its shortfall added. The fast runs with coupling at its early
 # bound (FLAT_COUPLING=early) add the top's endpoints that miss 2 ps of
-# hold there, which the partitions' views do not show.
+# hold there, which the partitions' views do not show, and their partition
+# pins short of the budget there too: on the release rebuild's top, 18 pins
+# read under their bound of 0 at that bound alone.
 BUDGET_MARGIN ?= 2.0
 BUDGET_FILE   := flow/bwt_top/eco_budget.txt
 .PHONY: budget-list
@@ -172,7 +174,8 @@ budget-list:
 	  --hold $(FLAT_DIR)/timing_func_fast_early --hold $(FLAT_DIR)/timing_shift_fast_early \
 	  $(BUDGET_FILE) $(BUDGET_MARGIN) \
 	  $(FLAT_DIR)/timing_func_slow $(FLAT_DIR)/timing_func_fast \
-	  $(FLAT_DIR)/timing_shift_slow $(FLAT_DIR)/timing_shift_fast
+	  $(FLAT_DIR)/timing_shift_slow $(FLAT_DIR)/timing_shift_fast \
+	  $(FLAT_DIR)/timing_func_fast_early $(FLAT_DIR)/timing_shift_fast_early
 
 # The list from three hand-written reports, alone and on a base list, must
 # equal the expected files, and a report of a mode that the flat runs do not

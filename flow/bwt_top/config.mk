@@ -66,7 +66,17 @@ ECO_CLOCK_SINK_SLEW = 50
 # 27.5 ps over its 444 ps budget at SS, on the AND5x1 that drives 11.8 fF
 # into response_data[1] (147 ps, slew 194 ps); an AND5x2 there takes 46 ps
 # off that path on the routed top.
-ECO_RESIZE       = _14708_ AND5x2_ASAP7_75t_R
+# On the release rebuild's top (fe8c769) flat timing at SS put the top's side
+# of u_frame/in_ready 16.6 ps and of u_frame/out_valid 11.8 ps over that
+# budget. in_ready pops the 24-entry ingest buffer: behind an AO21x2 (19
+# loads) two BUFx5 drive 30 and 51 fF of select lines with slews of 87 and
+# 142 ps, and the second one's wire takes 38 to 64 ps more; a BUFx10 and a
+# BUFx12f there sharpen both edges. out_valid enters the top through an
+# INVx1 that takes a 169 ps edge into 7.5 fF (76 ps, slew 118 ps), and after
+# the AND5x2 a BUFx2 drives 13.2 fF (65 ps): an INVx3 and a BUFx4f.
+ECO_RESIZE       = _14708_ AND5x2_ASAP7_75t_R \
+                   place2689 BUFx10_ASAP7_75t_L place2688 BUFx12f_ASAP7_75t_L \
+                   _11148_ INVx3_ASAP7_75t_SL place2679 BUFx4f_ASAP7_75t_L
 # Partition output pins whose side at the top takes less than their hold
 # budget plus 2 ps in flat timing get delay cells ahead of their loads. The
 # file is written by scripts/budget_list.py (make budget-list): 35 pins from
@@ -91,7 +101,13 @@ ECO_EARLY_OWN    = 1
 # Round 2 of the fifth and sixth passes stopped with DRT-1231 on this flop's
 # D pin, which it had not touched, and was clean on the retry with its net
 # rerouted (26 minutes each time); the round routes it afresh from the start.
-ECO_FIX_REROUTE_PINS = u_ingest_buffer.g_ring\[0\].entry\[46\]$$_DFF_P_/D
+# On the release rebuild's top (fe8c769) round 1 stopped so on another
+# ingest-buffer flop and round 2 on a link-station flop's scan enable, both
+# clean on the retry with their nets rerouted (47 and 17 minutes lost): each
+# round now routes them afresh from the start.
+ECO_REROUTE_PINS = u_ingest_buffer.g_ring\[9\].entry\[7\]$$_DFF_P_/D
+ECO_FIX_REROUTE_PINS = u_ingest_buffer.g_ring\[0\].entry\[46\]$$_DFF_P_/D \
+                       frame_up\[124\]$$_DFF_P_/SE
 
 # Thread counts of the runs of record (T-9): stages to the route at 10, both
 # ECO rounds and finish at 7
