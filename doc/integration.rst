@@ -37,13 +37,13 @@ all (shift)  both        4 ns                   4 ns
 
 The mean register arrival is measured on the routed block at each corner and is
 handed over in ``bwt_top.latency`` (section 5). The table gives it for the
-routed top of record (T-9), from the clock port.
+routed top of release 1.0 (T-12), from the clock port.
 
 =========  ========  ========  ========
 clock      SS        TT        FF
 =========  ========  ========  ========
-core_clk   491.8 ps  372.8 ps  302.6 ps
-reg_clk    78.7 ps   57.0 ps   40.6 ps
+core_clk   491.5 ps  371.5 ps  301.1 ps
+reg_clk    80.2 ps   57.8 ps   42.2 ps
 =========  ========  ========  ========
 
 3 Resets and start-up
@@ -130,8 +130,8 @@ clocks, as for a routed block.
 The top's netlist instantiates the partitions, whose netlists are in their own
 folders. The partitions also write a fast view with coupling at its early
 bound (``LEVEL_fast_early.lib``) for the top's ECO, which is not handed over.
-The budget, latency and manifest files of the runs of record are kept in
-``runs/handoff``.
+The budget, latency and manifest files of the release run (313de58) are kept
+in ``runs/handoff``.
 
 The top's abstract is a rectangle of 510.084 by 340.2 um whose obstructions
 cover the notch too, because the kit's technology LEF defines no overlap layer
@@ -146,30 +146,38 @@ hub, then as an H-tree along the spine to the five partition pins, which it
 reaches at the same time. Each partition builds its own tree from its pin, with
 the SRAM clock pins on the register tree, and the top's own flops are delayed to
 the partitions' mean sink arrival. Hold is repaired in each partition against
-its port budgets, and at the top on the partitions' fast views. The table gives
-the figures of the runs of record (a0716ee pass, 49d7c22 frame, T-9 top), at SS
-unless stated. Figures at the SRAM pins rest on the abstract SRAM views and are
+its port budgets, and at the top on the partitions' fast views and on a list of
+pins and endpoints taken from flat timing. The table gives the figures of the
+release run (P-10 pass, F-7 frame, T-12 top, at 313de58), at SS unless stated. Figures at the SRAM pins rest on the abstract SRAM views and are
 estimates.
 
 ==========================================  ==========================  ============
 figure                                      measured                    limit
 ==========================================  ==========================  ============
-insertion delay, flat                       534.2 ps                    595 ps
-skew across the hierarchy, flat             76.8 ps                     100 ps
-skew within a partition, flat               57.5 ps (pass), 61.6 ps     80 ps
+insertion delay, flat                       528.5 ps                    595 ps
+skew across the hierarchy, flat             67.6 ps                     100 ps
+skew within a partition, flat               57.4 ps (pass), 61.5 ps     80 ps
                                             (frame)
-partition clock pins                        233.8 to 237.6 ps           240 ± 10 ps
-hold slack at FF, sign-off                  pass +6.4 ps, frame         0
-                                            +8.1 ps, top +3.0 ps
-hold slack, flat, functional, SS / FF       +10.3 / +3.0 ps             0
-hold slack, flat, shift, SS / FF            +10.3 / +3.0 ps             0
+partition clock pins                        236.3 to 241.3 ps           240 ± 10 ps
+partition pin to sinks, flat                passes 222.6 to 284.9 ps,   220 to 285 ps
+                                            frame 237.2 to 287.2 ps
+hold slack at FF, sign-off                  pass +6.5 ps, frame         0
+                                            +8.1 ps, top +2.2 ps
+hold slack, flat, functional, SS / FF       +12.5 / +2.2 ps             0
+hold slack, flat, shift, SS / FF            +12.5 / +2.2 ps             0
+hold slack, flat at FF, early bound         +1.8 ps (both modes)        no limit
 hold buffers, share of cell area            pass 5.4%, frame 5.0%,      under 10%
-                                            top 8.0%
+                                            top 8.1%
 ==========================================  ==========================  ============
 
+Fifty-nine of the frame's 4,796 flops lie up to 2.2 ps past the window of
+pin-to-sink delay that the specification gives each partition. The top's
+delay buffer ahead of the frame's clock pin drives it with a 75 ps slew, and
+every frame sink is 4 ps later than with a sharper edge. The flat limits on
+skew and insertion are met.
+
 With every coupling capacitor at its early bound (a neighbour switching the
-same way), flat hold reads -1.3 ps at FF on three paths from a pass output flop
-to the next pass's station at the top. No limit binds there. The partitions'
+same way), flat hold reads +1.8 ps at FF. No limit binds there. The partitions'
 timing views take the latest clock arrival for every clock-to-output arc, so
 they read hold across a boundary optimistic (by 6.5 ps with coupling
 grounded and 44.9 ps at the early bound on the worst such path). The

@@ -46,6 +46,8 @@ T-10    bwt_top    eco_fix    f151f9b   0.0          0         +3.0         0   
 P-9     bwt_pass   route_fix  85a7c03   +4.6         0         +6.4         0         0      33,602       4,566
 P-10    bwt_pass   route_fix  0b3c557   +4.6         0         +6.5         0         0      33,608       4,566
 F-7     bwt_frame  eco        0b3c557   +4.7         0         +8.1         0         0      36,398       4,894
+T-11    bwt_top    eco_fix    0b3c557   0.0          0         +2.0         0         0      16,288       2,960
+T-12    bwt_top    eco_fix    313de58   0.0          0         +2.2         0         0      16,346       2,965
 ======  =========  =========  ========  ===========  ========  ===========  ========  =====  ===========  ===============
 
 T-10 ran T-9's two ECO rounds again at the same 7 threads, in a worktree of
@@ -59,6 +61,11 @@ P-10 and F-7 are the partitions of the release rebuild from a fresh clone
 with an empty build folder (``eleventh_pass.rst``, section 9). The pass's
 route and ECO route ended with no marker, so its ``route_fix`` stage passed
 the database on unchanged.
+
+T-11 is the first top of that rebuild. Flat, it left two frame outputs over
+their budget at SS and -1.2 ps of hold at the early coupling bound. T-12 ran
+its two ECO rounds again from the same routed top, with the ECO inputs of
+313de58, and is the top of release 1.0 (``release_1_0.rst``).
 
 P-1 is the first placement, timed again with scan_en and test_mode held at 0
 and with the strap budget of the time. The flow's own report of that run read
@@ -81,14 +88,18 @@ bwt_top    13     10         178           104    \-
 
 The records are these:
 
+* ``release_1_0.rst``: the release run of release 1.0, its stage times, the
+  top's ECO inputs changed after the first top's flat timing, the sign-off
+  verdict and figures of every level, the project's scripts on its databases
+  and its hand-off folders; ``release_signoff_bwt_pass.log``,
+  ``release_signoff_bwt_frame.log`` and ``release_signoff_bwt_top.log`` are
+  the console output of its sign-off runs,
 * ``eleventh_pass.rst``: the new locked limits, the frame's and the top's
   sign-off PASS on the databases of record with the project's scripts on
   them, the causes and fixes of hold at the early coupling bound and of the
   pass's routing marker, the clock budget derived again, the idle-period
   check for a pass mutant, the clock targets one corner a session, and the
-  release rebuild from a fresh clone; ``signoff_bwt_frame.log`` and
-  ``signoff_bwt_top.log`` are the console output of the frame's and the top's
-  runs there,
+  release rebuild from a fresh clone,
 * ``tenth_pass.rst``: the flat shift sessions with ``SE`` unknown at the
   clock gates and the probe of the kit's gate view, the hand-off files and
   the top's views, the partitions' views set beside flat timing for hold

@@ -10,75 +10,71 @@ identical pass partitions and a top, with 54 SRAM macros. Blocks enter on a
 sideband. The specification is in `doc/specification.rst` and the ports and
 registers in `doc/interface.rst`.
 
-![routed top](runs/bwt_top_final.png)
+![routed top, release 1.0](runs/bwt_top_final.png)
 
-## Status
+## Release 1.0
 
-Every level gives SIGNOFF PASS on its database of record: the pass at a0716ee
-(P-8), the frame at 49d7c22 (F-6) and the top of T-9, the frame signed off at
-9abbdfb and the top at aaec71f. Those databases were built by the scripts of
-earlier commits (P-8 and F-6 at a0716ee and 49d7c22, T-9's ECO at 98d723a);
-the committed scripts build the release rebuild's. On those databases the project's flat timing passes in both modes at SS and FF
-with coupling grounded, and the clock targets, the scan shift of every chain
-and the four-state reset pass. Release 1.0 is not yet built. Its clean
-rebuild of every level (`make -j2 signoff` from a fresh clone with an empty
-build folder) started at 0b3c557, with the fixes of the eleventh pass for
-hold at the early coupling bound and for the pass's routing marker. Its pass
-and frame give SIGNOFF PASS, with no endpoint below 0 alone at the early
-bound and no routing marker left. Its top is routed through both ECO rounds
-with hold +2.0 ps at FF, but flat it has two frame output pins over their
-upper budget at SS and -1.2 ps of hold on other station paths at the early
-bound, and its sign-off runs had not finished (`runs/eleventh_pass.rst`,
-section 9). The history of the passes is in
-`runs/README.rst`.
+Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints and flow are
+those of 313de58, and its figures come from one release run: every level was
+rebuilt from a fresh clone with an empty build folder by `make signoff` at the
+pinned thread counts, its last steps run one at a time (P-10 pass, F-7 frame,
+T-12 top). The top's ECO inputs changed once during the run, at 313de58, after
+the first top's flat timing. Only the top's two ECO rounds and the stages after
+them ran again (`runs/release_1_0.rst`). Every level gives SIGNOFF PASS on that
+run: the pass, the frame and the top, whose `levels` check reads the
+partitions' runs and whose four goals are met. On the same databases the
+project's scripts pass: flat timing in both modes at SS and FF, with coupling
+grounded and at its early bound, the clock targets, the scan shift of every
+level and the four-state reset. The hand-off folders come from this run (`make
+handoff`, `doc/integration.rst`).
 
 What is open (`signoff/pending`):
 
-- `flat_timing_early`: with coupling at its early bound, flat hold at FF reads
-  -1.3 ps on three pass-to-station paths of T-9. In the rebuild the partitions
-  alone read +4.9 and +3.6 ps and the 12 listed station endpoints are mended,
-  but other station endpoints of its top read down to -1.2 ps.
-- `flat_budget_rebuild`: flat at SS, the rebuild's top takes 460.6 and 455.8 ps
-  of the 444 ps output budget of `u_frame/in_ready` and `u_frame/out_valid`.
-- `clean_rebuild`: exit criterion 4 (every hand-off file from one clean
-  rebuild) waits for the release rebuild.
+- `clock_window`: flat at SS, 59 of the frame's 4,796 flops lie up to 2.2 ps
+  past the specification's window of 220 to 285 ps from the partition pin.
+  The top's ECO sizes the delay buffer ahead of each partition pin by the
+  pin's arrival alone, and the BUFx2 that it chose ahead of the frame gives
+  a slow edge. A BUFx4 there puts every sink inside in a timing trial, but
+  moves the frame's boundary hold by 9.4 ps, so it needs the top's ECO and
+  sign-off again. The flat skew and insertion limits are met.
 
-The table gives the targets of the specification against measured results.
-Each figure names the commit and the run that produced it. Figures at the
-SRAM pins rest on the abstract SRAM views and are estimates.
+The table gives the targets of the specification against the release run.
+Each figure names its commit and run. Figures that rest on the abstract,
+typical-only SRAM views are estimates.
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
-| sustained block rate (workload) | at most 1,300 cycles a block | 1,258 | aaec71f, T-9 top sign-off run (`bench_block_cycles`) | met |
+| sign-off command, bwt_pass / bwt_frame | SIGNOFF PASS | SIGNOFF PASS at both, 29 checks each | pass at fe8c769, frame at 313de58, `signoff run` (`runs/release_1_0.rst`, section 3) | met |
+| sign-off command, bwt_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with `levels` on the partitions' runs and the four goals | 313de58, `signoff run` | met |
+| sustained block rate (workload) | at most 1,300 cycles a block | 1,258 | 313de58, top sign-off (`bench_block_cycles`) | met |
 | block rate, source at one beat per 10 cycles | at most 1,300 (locked goal) | 1,280 | same run (`bench_paced_block_cycles`) | met |
 | worst single period in the workload | no limit | 1,363 (205-byte gradient, as the model predicts) | same run | known weakness |
-| code coverage, lines / branches | at least 90% / 90% | top 100% / 99.8% (942 lines), pass and frame 100% / 100% | 852d48c, `--only coverage` (`runs/mutants.rst`, section 8) | met |
-| mutants caught, all | 85% (26 of 30) | pass 26 with the top's bench alone (27 with its own bench), top 26, frame 30 | 852d48c, `--only mutants` (`runs/mutants.rst`, section 8) | met |
-| routed setup slack at SS, bwt_pass / bwt_frame | at least 0 | +4.6 ps / +5.7 ps (estimate at the SRAM pins) | a0716ee pass (`runs/eighth_pass.rst`), 49d7c22 frame (`runs/eleventh_pass.rst`), `signoff run --record` | met |
-| routed hold slack at FF, bwt_pass / bwt_frame | at least 0 | +6.4 ps / +8.1 ps (estimate) | same runs | met |
-| clock skew within a partition, sign-off | 65 ps (specification 11.2, derived again in the eleventh pass); 80 ps flat | pass 54.0 ps, frame 50.1 ps | same runs | met |
-| static IR drop, partitions | at most 0.5% | pass 0.49%, frame 0.42% (estimates: SRAM power from the stated macro figures) | same runs | met |
-| die area | at most 17,450 / 17,272 / 173,531 um2 (locked goals) | pass 17,449, frame 17,271, top 173,531 | same runs, T-9 top run | met |
-| routing markers after the router | none | pass 0 (the `route_fix` stage took the end-of-line marker at an unread SRAM pin), frame 0, top 0 | a0716ee pass, 49d7c22 frame and T-9 top | met |
-| partition clock pins, flat routed | 240 ps, matched within 10 ps | 233.8 to 237.6 ps (spread 3.7 ps) at SS, 155.7 to 160.1 ps at FF | T-9 top, `make clock-targets` at 1dc8343 | met |
-| partition pin to sinks, flat routed | 220 to 285 ps (specification 11.2) | 221.7 to 283.3 ps, every sink inside | same run | met |
-| hold buffers | under 10% of cell area | pass 5.4%, frame 5.0%, top 8.0% (with the 60 budget cells) | same run | met |
-| flat timing, func, SS / FF | no violation | setup 0.0 ps (latch borrowing), hold +10.3 ps at SS and +3.0 ps at FF, every partition pin within its budget | T-9 top, `make flat-timing-all` at 39b8532 | met |
-| flat timing, shift, SS / FF | no violation | setup +329.1 / +557.8 ps, hold +10.3 / +3.0 ps, every flop timed (`SE` unknown at the clock gates) | same run | met |
-| hold with coupling at its early bound (factor 0), flat at FF | no target (no check times crosstalk) | -1.3 ps on three paths from a pass output flop to the next pass's station (`u_pass0/dn_blk_data[110]` into `pass1_up[204]`), both modes | T-9 top, `make flat-timing FLAT_COUPLING=early` at 39b8532 | open (`flat_timing_early`); 12 station endpoints in the top's ECO list for the rebuild |
-| hold with coupling at its early bound, each partition alone at FF | no target (as above) | release rebuild: pass +4.9 ps, frame +3.6 ps, no endpoint below 0 (the databases of record: pass -7.5 ps on 3 input paths, where the hold repair backs its buffers out, frame -1.5 ps on 1) | release rebuild at 0b3c557, `scripts/early_hold.tcl` (`runs/eleventh_pass.rst`, sections 4 and 9) | met in the rebuild; the flat figure waits for its top |
-| sign-off command, release rebuild, bwt_pass / bwt_frame | SIGNOFF PASS | both SIGNOFF PASS (29 checks each): setup +4.6 / +4.7 ps, hold +6.5 / +8.1 ps, IR 0.49% / 0.42% (estimates), 0 DRC markers; the pass's route and ECO route end with 0 markers (the keep-outs at its unread SRAM outputs) | release rebuild, pass at 0b3c557, frame at aaec71f (`runs/eleventh_pass.rst`, section 9) | met |
-| hold across a boundary on the partitions' views, against flat | no target | `pass1_up[204]` at FF: +37.5 ps on the views against +31.0 ps flat (coupling grounded), +43.6 ps against -1.3 ps at the early bound | T-9 top, `scripts/view_hold.tcl` (`runs/tenth_pass.rst`, section 4) | known weakness: the views are optimistic for hold, flat timing judges it |
-| clock insertion delay, flat | at most 595 ps | 534.2 ps | T-9 top, `make clock-targets` at 1dc8343 | met |
-| clock skew across the hierarchy, flat | at most 100 ps | 76.8 ps at SS, 58.7 ps at FF | same run | met |
-| SLVT share of cells | at most 25% | pass 7.8%, frame 10.4%, top 4.8% | same run | met |
-| four-state reset, scan shift | no unknown control output, every chain shifts | reset: pass on the RTL; scan shift: pass on the final netlists of all three levels | `make reset-sim` and `make scan-sim-all` at 39b8532 on the databases of record | met |
-| sign-off command, bwt_pass | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, setup +4.6 ps, hold +6.4 ps, 0 DRC markers on 36 of 180 windows | a0716ee, `signoff run --record` (`runs/eighth_pass.rst`, section 4; `runs/signoff_bwt_pass.log`) | met |
-| sign-off command, bwt_frame | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, setup +5.7 ps, hold +8.1 ps, IR 0.42%, 0 DRC markers on 36 of 176 windows | 49d7c22 frame, `signoff run --record` at 9abbdfb (`runs/eleventh_pass.rst`, section 2; `runs/signoff_bwt_frame.log`) | met |
-| sign-off command, bwt_top | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, levels on the pass's and frame's runs, the four goals (block rate, paced block rate, die area), setup 0.0 ps, hold +3.0 ps at FF, 0 DRC markers on 364 of 1,820 windows | T-9 top, `signoff run --record` at aaec71f (`runs/eleventh_pass.rst`, section 2; `runs/signoff_bwt_top.log`) | met |
-| static IR drop, top | at most 2.5% | 2.24% (worst rail, estimate) | T-9 top, `signoff run --record` | met |
-| hand-off from one clean rebuild | every result from an empty build folder | the release rebuild from a fresh clone at 0b3c557 (aaec71f from 11:40) has built and signed off the pass and the frame; its top is being built | `runs/eleventh_pass.rst`, section 9 | open (`clean_rebuild`) |
-| hand-off views and files | GDS, LEF, Liberty, netlist, SPEF, SDC, budget and clock latency files for every level | `make handoff` builds one folder a level; the top's LEF is its bounding rectangle with the notch obstructed | 6c49c52 on the databases of record (`runs/handoff`) | met; the notch is not in the top's LEF |
+| power, sustained workload at TT (estimate) | no limit | pass 87.6 mW, frame 83.1 mW, top 441.7 mW for the whole engine, each partition counted with its own run | each level's sign-off run (`power`) | figure |
+| code coverage, lines / branches | at least 90% / 90% | pass 100% / 100%, frame 100% / 100%, top 100% / 99.8% | each level's sign-off run | met |
+| mutants caught, all / control | 85% / 70% | pass 90.0% / 90.0% (86.7% / 90.0% with the top's bench alone), frame 100% / 85.0%, top 86.7% / 80.0% | each level's sign-off run | met |
+| setup slack at SS, bwt_pass / bwt_frame / bwt_top | at least 0 | +4.6 / +4.7 / 0.0 ps (estimates at the SRAM pins) | each level's sign-off run | met |
+| hold slack at FF, bwt_pass / bwt_frame / bwt_top | at least 0 | +6.5 / +8.1 / +2.2 ps (estimates at the SRAM pins) | each level's sign-off run | met |
+| static IR drop, partitions / top | at most 0.5% / 2.5% | pass 0.49%, frame 0.42%, top 2.24% (estimates) | each level's sign-off run | met |
+| die area | at most 17,450 / 17,272 / 173,531 um2 (locked goals) | pass 17,449, frame 17,271, top 173,531 | each level's sign-off run | met |
+| DRC | no marker | pass 0 on 36 of 180 windows, frame 0 on 36 of 176, top 0 on 364 of 1,820 | each level's sign-off run | met |
+| routing markers after the router | none | pass 0 (route and ECO route), frame 0, top 0 (both ECO rounds) | release run (`runs/release_1_0.rst`, section 1) | met |
+| flat timing, func, SS / FF | no violation | setup 0.0 / 0.0 ps, hold +12.5 / +2.2 ps, every partition pin within its budget (`u_frame/in_ready` 393.1 of 444 ps) | 313de58, `make flat-timing` of each mode and corner | met |
+| flat timing, shift, SS / FF | no violation | setup +283.2 / +527.9 ps, hold +12.5 / +2.2 ps | same runs | met |
+| hold with coupling at its early bound (factor 0), flat at FF | no target (no check times crosstalk) | func +1.8 ps, shift +1.8 ps, every partition pin within its budget | 313de58, `make flat-timing FLAT_COUPLING=early` | met |
+| hold with coupling at its early bound, each partition alone at FF | no target | pass +4.9 ps, frame +3.6 ps | release run, `scripts/early_hold.tcl` (`runs/eleventh_pass.rst`, section 9) | met |
+| partition clock pins, flat routed | 240 ps, matched within 10 ps | 236.3 to 241.3 ps (spread 4.9 ps) at SS, 157.5 to 162.7 ps at FF | 313de58, `make clock-targets` | met |
+| partition pin to sinks, flat routed | 220 to 285 ps (specification 11.2) | passes 222.6 to 284.9 ps; frame 237.2 to 287.2 ps, 59 of 4,796 flops up to 2.2 ps late | same run | open (`clock_window`) |
+| clock skew within a partition, sign-off / flat | 65 ps (specification 11.2); 80 ps flat | sign-off: pass 54.1 ps, frame 50.0 ps; flat with SRAM pins: passes 57.4 ps, frame 61.5 ps | sign-off runs; same run | met |
+| clock insertion delay, flat | at most 595 ps | 528.5 ps | same run | met |
+| clock skew across the hierarchy, flat | at most 100 ps | 67.6 ps at SS, 42.0 ps at FF | same run | met |
+| hold buffers | under 10% of cell area | pass 5.4%, frame 5.0%, top 8.1% (with the 123 budget cells) | same run | met |
+| SLVT share of cells | at most 25% | pass 7.8%, frame 10.4%, top 4.7% | same run | met |
+| four-state reset, scan shift | no unknown control output, every chain shifts | reset passes on the RTL; scan shift passes on the final netlists of all three levels (25 chains) | 313de58, `make reset-sim`, `make scan-sim` of each level | met |
+| hand-off views and files | GDS, LEF, Liberty, netlist, SPEF, SDC, budget and clock latency files for every level | `make handoff` builds one folder a level with 11 files and a manifest; the top's LEF is its bounding rectangle with the notch obstructed | 313de58, `make handoff` (`runs/handoff`) | met; the notch is not in the top's LEF |
+| hold across a boundary on the partitions' views, against flat | no target | the views read a pass-to-station path 44.9 ps optimistic at the early bound | T-9 top, `scripts/view_hold.tcl` (`runs/tenth_pass.rst`, section 4) | known weakness: flat timing judges hold, and the top's ECO list comes from it |
+
+The databases of earlier passes and their figures are in `runs/README.rst`
+and the pass records.
 
 The RTL is frozen at commit 36f91ef. Any later RTL change needs a reason
 from a report, a review or a failing test. One change was made since, in
@@ -116,7 +112,7 @@ sign-off and is needed to judge every level.
 | `make clock-targets`, `make flat-timing-all` | the clock targets (one session a corner) and flat timing across the routed levels; the partitions' SPEFs are read as `scripts/flat_spef.py` writes them, with coupling grounded; `make flat-timing MODE=func CORNER=fast FLAT_COUPLING=early` leaves every coupling capacitor out (its early bound for hold); `FLAT_PATHS='pin ...'` (with `$$` for `$`) writes those endpoints' paths in full |
 | `make LEVEL=bwt_top script SCRIPT=scripts/view_hold.tcl STAGE_CORNERS=fast VIEW_HOLD_PINS='pin ...'` | the same endpoints timed at the top on the partitions' views (with `VIEW_EARLY=1` and `MACRO_FAST_LIB_FILES` naming the fast_early views, as the top's ECO reads them) |
 | `make script LEVEL=bwt_pass SCRIPT=scripts/early_hold.tcl STAGE_CORNERS=fast SDC_FREE_TEST_PINS=1` | a partition's hold at FF with its own coupling at its early bound, from its final database |
-| `make budget-list` | the partition pins short of their hold budget plus 2 ps in the four flat runs, and the top's endpoints under 2 ps of hold in the two early-bound fast runs (`FLAT_COUPLING=early`), added to `flow/bwt_top/eco_budget.txt`, which the top's ECO reads |
+| `make budget-list` | the partition pins short of their hold budget plus 2 ps in the four flat runs and the two early-bound fast runs (`FLAT_COUPLING=early`), and the top's endpoints under 2 ps of hold in those two, added to `flow/bwt_top/eco_budget.txt`, which the top's ECO reads |
 | `make flat-spef-cases budget-list-cases` | the good and bad cases of those two scripts (in CI) |
 | `make clock-hold-report` | the figures of `doc/clock_hold_report.rst` (tree, insertion, skew, SRAM pins, link branches, boundary hold with coupling grounded and at its early bound, hold buffers, SLVT), each corner and coupling timed flat in a session of its own; `make clock-hold-report-cases` is its bad input |
 
