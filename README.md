@@ -14,19 +14,20 @@ registers in `doc/interface.rst`.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints and flow are
-those of 313de58, and its figures come from one release run: every level was
-rebuilt from a fresh clone with an empty build folder by `make signoff` at the
-pinned thread counts, its last steps run one at a time (P-10 pass, F-7 frame,
-T-12 top). The top's ECO inputs changed once during the run, at 313de58, after
-the first top's flat timing. Only the top's two ECO rounds and the stages after
-them ran again (`runs/release_1_0.rst`). Every level gives SIGNOFF PASS on that
-run: the pass, the frame and the top, whose `levels` check reads the
-partitions' runs and whose four goals are met. On the same databases the
-project's scripts pass: flat timing in both modes at SS and FF, with coupling
-grounded and at its early bound, the clock targets, the scan shift of every
-level and the four-state reset. The hand-off folders come from this run (`make
-handoff`, `doc/integration.rst`).
+Release 1.0 is commit b2eb299, tagged `v1.0`. Its RTL, constraints and flow are
+those of 313de58, since the commits between change only records and documents.
+Its figures come from one release run: every level was rebuilt from a fresh
+clone with an empty build folder by `make signoff` at the pinned thread counts,
+its last steps run one at a time (P-10 pass, F-7 frame, T-12 top). The top's
+ECO inputs changed once during the run, at 313de58, after the first top's flat
+timing. Only the top's two ECO rounds and the stages after them ran again
+(`runs/release_1_0.rst`). Every level gives SIGNOFF PASS on that run: the pass,
+the frame and the top, whose `levels` check reads the partitions' runs and
+whose four goals are met. On the same databases the project's scripts pass:
+flat timing in both modes at SS and FF, with coupling grounded and at its early
+bound, the clock targets, the scan shift of every level and the four-state
+reset. The hand-off folders come from this run (`make handoff`,
+`doc/integration.rst`).
 
 What is open (`signoff/pending`):
 
