@@ -91,9 +91,9 @@ The records are these:
 * ``release_1_0.rst``: the release run of release 1.0, its stage times, the
   top's ECO inputs changed after the first top's flat timing, the sign-off
   verdict and figures of every level, the project's scripts on its databases
-  and its hand-off folders; ``release_signoff_bwt_pass.log``,
-  ``release_signoff_bwt_frame.log`` and ``release_signoff_bwt_top.log`` are
-  the console output of its sign-off runs,
+  and its hand-off folders; ``release_signoff_bwt_*.log`` are the console
+  output of its sign-off runs, and ``release_bars_bwt_*.log`` of the runs
+  with the release bars,
 * ``eleventh_pass.rst``: the new locked limits, the frame's and the top's
   sign-off PASS on the databases of record with the project's scripts on
   them, the causes and fixes of hold at the early coupling bound and of the

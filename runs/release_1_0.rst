@@ -185,7 +185,28 @@ and manifest files are in ``handoff/``. The top's GDS is 243.8 MB, its SPEF
 57.4 MB and its netlist 2.3 MB. The top's register mean is 491.5 ps at SS,
 371.5 ps at TT and 301.1 ps at FF from ``core_clk``.
 
-6 Against the runs of record
+6 Release bars
+==============
+
+After the release run, the sign-off command ran again on the same databases
+with ``--release`` at da5957f, which changes no input of the run, each into a
+folder of its own (``build/signoff_release/LEVEL``). With it no item may be
+open, and a bench that only another level runs does not count for the
+mutants. Every level gives SIGNOFF PASS under these bars too. The table gives
+the results, the top's run at ``-j 12`` and the partitions' at ``-j 4``.
+
+=========  ===========================  =============================  ======
+level      verdict                      mutants, all / control         time
+=========  ===========================  =============================  ======
+bwt_pass   SIGNOFF PASS, 29 checks      86.7% / 90.0%                  1,573 s
+bwt_frame  SIGNOFF PASS, 29 checks      100% / 85.0%                   1,585 s
+bwt_top    SIGNOFF PASS, 30 checks      86.7% / 80.0%                  2,929 s
+=========  ===========================  =============================  ======
+
+The console output is in ``release_bars_bwt_pass.log``,
+``release_bars_bwt_frame.log`` and ``release_bars_bwt_top.log``.
+
+7 Against the runs of record
 ============================
 
 =========================  =======================  =======================
@@ -209,11 +230,11 @@ partition pins, SS         233.8 to 237.6 ps        236.3 to 241.3 ps
 frame pin to sinks, SS     233.2 to 283.3 ps        237.2 to 287.2 ps
 =========================  =======================  =======================
 
-7 Not run
+8 Not run
 =========
 
-* ``signoff run --release`` was not run at any level; ``make signoff`` runs
-  the sign-off command without it.
+* ``make signoff`` runs the sign-off command without ``--release``; the
+  release bars were run after it by hand (section 6).
 * The pass's sign-off ran in the make run at fe8c769, before the top's ECO
   inputs changed at 313de58; no input of the pass changed between the two.
 * Flat timing and the clock targets were not run at the typical corner.

@@ -23,11 +23,11 @@ ECO inputs changed once during the run, at 313de58, after the first top's flat
 timing. Only the top's two ECO rounds and the stages after them ran again
 (`runs/release_1_0.rst`). Every level gives SIGNOFF PASS on that run: the pass,
 the frame and the top, whose `levels` check reads the partitions' runs and
-whose four goals are met. On the same databases the project's scripts pass:
-flat timing in both modes at SS and FF, with coupling grounded and at its early
-bound, the clock targets, the scan shift of every level and the four-state
-reset. The hand-off folders come from this run (`make handoff`,
-`doc/integration.rst`).
+whose four goals are met, and again with the release bars (`signoff run
+--release`). On the same databases the project's scripts pass: flat timing in
+both modes at SS and FF, with coupling grounded and at its early bound, the
+clock targets, the scan shift of every level and the four-state reset. The
+hand-off folders come from this run (`make handoff`, `doc/integration.rst`).
 
 What is open (`signoff/pending`):
 
@@ -47,6 +47,7 @@ typical-only SRAM views are estimates.
 |---|---|---|---|---|
 | sign-off command, bwt_pass / bwt_frame | SIGNOFF PASS | SIGNOFF PASS at both, 29 checks each | pass at fe8c769, frame at 313de58, `signoff run` (`runs/release_1_0.rst`, section 3) | met |
 | sign-off command, bwt_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with `levels` on the partitions' runs and the four goals | 313de58, `signoff run` | met |
+| sign-off command with the release bars (`--release`), every level | SIGNOFF PASS | SIGNOFF PASS at all three (29, 29 and 30 checks) | da5957f on the release run's databases (`runs/release_1_0.rst`, section 6) | met |
 | sustained block rate (workload) | at most 1,300 cycles a block | 1,258 | 313de58, top sign-off (`bench_block_cycles`) | met |
 | block rate, source at one beat per 10 cycles | at most 1,300 (locked goal) | 1,280 | same run (`bench_paced_block_cycles`) | met |
 | worst single period in the workload | no limit | 1,363 (205-byte gradient, as the model predicts) | same run | known weakness |
@@ -70,7 +71,7 @@ typical-only SRAM views are estimates.
 | clock skew across the hierarchy, flat | at most 100 ps | 67.6 ps at SS, 42.0 ps at FF | same run | met |
 | hold buffers | under 10% of cell area | pass 5.4%, frame 5.0%, top 8.1% (with the 123 budget cells) | same run | met |
 | SLVT share of cells | at most 25% | pass 7.8%, frame 10.4%, top 4.7% | same run | met |
-| four-state reset, scan shift | no unknown control output, every chain shifts | reset passes on the RTL; scan shift passes on the final netlists of all three levels (25 chains) | 313de58, `make reset-sim`, `make scan-sim` of each level | met |
+| four-state reset, scan shift | no unknown control output, every chain shifts | reset passes on the RTL; scan shift passes on the final netlists of all three levels (8 chains in the pass, 8 in the frame, 9 at the top through both) | 313de58, `make reset-sim`, `make scan-sim` of each level | met |
 | hand-off views and files | GDS, LEF, Liberty, netlist, SPEF, SDC, budget and clock latency files for every level | `make handoff` builds one folder a level with 11 files and a manifest; the top's LEF is its bounding rectangle with the notch obstructed | 313de58, `make handoff` (`runs/handoff`) | met; the notch is not in the top's LEF |
 | hold across a boundary on the partitions' views, against flat | no target | the views read a pass-to-station path 44.9 ps optimistic at the early bound | T-9 top, `scripts/view_hold.tcl` (`runs/tenth_pass.rst`, section 4) | known weakness: flat timing judges hold, and the top's ECO list comes from it |
 
