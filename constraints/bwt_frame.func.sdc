@@ -41,11 +41,13 @@ foreach macro {fakeram_256x128 fakeregfile_128x64} {
 # Mode
 # ============================================================================
 
-set free_test_pins [info exists ::env(SDC_FREE_TEST_PINS)]
-
-# Functional mode holds scan shift and the macro test gating off. The flow may
-# set SDC_FREE_TEST_PINS so that it also repairs hold on the shift paths, and
-# the test pins are then timed for hold alone.
+# Functional mode holds scan shift and the macro test gating off. The test
+# pins are left free under SDC_FREE_TEST_PINS, which the flow's repair stages
+# set from the clock tree on so that they also repair hold on the shift
+# paths, and under SDC_MODEL_VIEW, so that the timing views carry the test
+# pins' arcs for the top's shift mode.
+set model_view     [info exists ::env(SDC_MODEL_VIEW)]
+set free_test_pins [expr {[info exists ::env(SDC_FREE_TEST_PINS)] || $model_view}]
 if {!$free_test_pins} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
@@ -100,10 +102,14 @@ set_output_delay {*}$core_reference -min 0   $timed_outputs
 set_output_delay {*}$core_reference -max 444 $timed_outputs
 
 # Test pins left free
-# Their setup is timed against the 10 ns shift clock by the shift
-# constraints, so only their hold is timed here.
+# The flow times only their hold here. The setup of scan_en is timed against
+# the 10 ns shift clock in shift mode (bwt_frame.shift.sdc), where scan_en is free;
+# test_mode is static for a whole test session and held at 1 there. A timing
+# view keeps both setup and hold arcs of the two pins.
 if {$free_test_pins} {
     set_input_delay {*}$core_reference -min 0 [get_ports {scan_en test_mode}]
     set_input_delay {*}$core_reference -max 0 [get_ports {scan_en test_mode}]
-    set_false_path -setup -from [get_ports {scan_en test_mode}]
+    if {!$model_view} {
+        set_false_path -setup -from [get_ports {scan_en test_mode}]
+    }
 }

@@ -41,8 +41,11 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64} {
 # Mode
 # ============================================================================
 
-# Shift mode loads the chains and keeps every macro enable off.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode loads the chains and keeps every macro enable off. test_mode is
+# static for a whole test session, so it is held at 1 here and its own paths
+# are timed in no mode. scan_en is free: its fall at the end of shift and its
+# rise after capture are timed against the shift clock with the tester's
+# budget, and so is the capture cycle that lies between them.
 set_case_analysis 1 [get_ports test_mode]
 
 # ============================================================================
@@ -56,7 +59,7 @@ set_load 4 [all_outputs]
 # The tester's 4 ns holds on every port, against the 10 ns shift clock.
 set timed_inputs {}
 foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ni {scan_en test_mode}} {
+    if {[get_full_name $port] ne "test_mode"} {
         lappend timed_inputs $port
     }
 }

@@ -42,11 +42,11 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64} {
 # Mode
 # ============================================================================
 
+# Functional mode holds scan shift and the macro test gating off. The test
+# pins are left free under SDC_FREE_TEST_PINS, which the flow's repair stages
+# set from the clock tree on so that they also repair hold on the shift
+# paths.
 set free_test_pins [info exists ::env(SDC_FREE_TEST_PINS)]
-
-# Functional mode holds scan shift and the macro test gating off. The flow may
-# set SDC_FREE_TEST_PINS so that it also repairs hold on the shift paths, and
-# the test pins are then timed for hold alone.
 if {!$free_test_pins} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
@@ -133,8 +133,9 @@ set_output_delay {*}$reg_reference  -min 0   $reg_scan_outputs
 set_output_delay {*}$reg_reference  -max 100 $reg_scan_outputs
 
 # Test pins left free
-# Their setup is timed against the 10 ns shift clock by the shift
-# constraints, so only their hold is timed here.
+# The flow times only their hold here. The setup of scan_en is timed against
+# the 10 ns shift clocks in shift mode (bwt_top.shift.sdc), where scan_en is free;
+# test_mode is static for a whole test session and held at 1 there.
 if {$free_test_pins} {
     set_input_delay {*}$core_reference -min 0 [get_ports {scan_en test_mode}]
     set_input_delay {*}$core_reference -max 0 [get_ports {scan_en test_mode}]

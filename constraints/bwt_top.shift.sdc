@@ -42,8 +42,11 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64} {
 # Mode
 # ============================================================================
 
-# Shift mode loads the chains and keeps every macro enable off.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode loads the chains and keeps every macro enable off. test_mode is
+# static for a whole test session, so it is held at 1 here and its own paths
+# are timed in no mode. scan_en is free: its fall at the end of shift and its
+# rise after capture are timed against the shift clock with the tester's
+# budget, and so is the capture cycle that lies between them.
 set_case_analysis 1 [get_ports test_mode]
 
 # ============================================================================
@@ -111,3 +114,11 @@ set_input_delay  {*}$reg_reference  -min 0    $reg_scan_inputs
 set_input_delay  {*}$reg_reference  -max 4000 $reg_scan_inputs
 set_output_delay {*}$reg_reference  -min 0    $reg_scan_outputs
 set_output_delay {*}$reg_reference  -max 4000 $reg_scan_outputs
+
+# Scan enable
+# scan_en reaches the scan flops and clock gates of both clocks, so it holds
+# the tester's budget against each.
+set_input_delay  {*}$core_reference -min 0    [get_ports scan_en]
+set_input_delay  {*}$core_reference -max 4000 [get_ports scan_en]
+set_input_delay  {*}$reg_reference  -min 0    [get_ports scan_en] -add_delay
+set_input_delay  {*}$reg_reference  -max 4000 [get_ports scan_en] -add_delay
