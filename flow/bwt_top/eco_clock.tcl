@@ -13,6 +13,13 @@ set trim_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_A
   BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
+# Pin drivers
+# The partitions' trees were built for the BUFx4 that their constraints put
+# on every input, core_clk included, so no pin gets a weaker driver. A
+# slower edge at the pin delays every sink behind it, which the pin's own
+# arrival does not show.
+set pin_masters [lrange $trim_masters [lsearch -exact $trim_masters BUFx4_ASAP7_75t_L] end]
+
 set trim_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -49,7 +56,7 @@ for {set round 1} {$round <= 2} {incr round} {
       [lindex $item 0] [[lindex $item 1] getName] [[[lindex $item 1] getMaster] getName] $arrival $target]
   }
   set results [dict create]
-  foreach master $trim_masters {
+  foreach master $pin_masters {
     foreach item $trim_pins {
       [lindex $item 1] swapMaster [$db findMaster $master]
     }
