@@ -364,7 +364,9 @@ CHECK_STAGE ?= place
 
 .PHONY: check_floorplan
 check_floorplan: $(LEVEL_DIR)/$(CHECK_STAGE).odb
-	@$(OPENROAD) -python scripts/check_floorplan.py $(LEVEL) $< 2>&1 | grep -v "^OpenROAD\|^Features\|license\|ORD-0039"
+	@mkdir -p $(LEVEL_DIR)/reports
+	@$(OPENROAD) -python scripts/check_floorplan.py $(LEVEL) $< 2>&1 | grep -v "^OpenROAD\|^Features\|license\|ORD-0039" \
+	  | tee $(LEVEL_DIR)/reports/check_floorplan_$(CHECK_STAGE).txt
 
 # A Tcl script of one's own in the stage environment, for reading paths
 .PHONY: script
@@ -403,13 +405,15 @@ endif
 # ----------------------------------------------------------------------------
 # Run-time copies of the kit's compressed Liberty
 # ----------------------------------------------------------------------------
+# Two levels' makes may copy the same file at once, so each writes its own
+# temporary file and renames it.
 $(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
 	@mkdir -p $(@D)
-	zcat $< > $@
+	zcat $< > $@.$$$$ && mv -f $@.$$$$ $@
 
 $(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $< $@.$$$$ && mv -f $@.$$$$ $@
 
 # ----------------------------------------------------------------------------
 # Level targets
@@ -479,6 +483,15 @@ handoff-cases:
 
 check-floorplan-%:
 	@$(MAKE) --no-print-directory LEVEL=$* check_floorplan
+
+# The floorplan rules on every level's final database, as sign-off runs them
+.PHONY: check-floorplan-final
+check-floorplan-final:
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level CHECK_STAGE=final check_floorplan || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 # The pass partition through global placement, with its constraint, macro
 # and supply checks and the floorplan check, as CI runs it.
@@ -558,6 +571,7 @@ signoff:
 	@$(MAKE) --no-print-directory level-bwt_top
 	@$(MAKE) --no-print-directory handoff-bwt_pass handoff-bwt_frame handoff-bwt_top
 	@failed=0; \
+	$(MAKE) --no-print-directory check-floorplan-final || failed=1; \
 	for level in $(PARTITIONS) bwt_top; do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || failed=1; \
 	done; \

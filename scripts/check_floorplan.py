@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 #   openroad -python scripts/check_floorplan.py [LEVEL PLACED_ODB]
 # The floorplan database is read from the placed one's folder. Without
-# arguments every level with a placed database in build/ is checked, and
-# bwt_pass must have one. Under a plain Python the script restarts itself
+# arguments every level is checked on its latest database in build/, and a
+# level without one fails. Under a plain Python the script restarts itself
 # in OpenROAD's, which holds the database reader.
 
 import fnmatch
@@ -350,16 +350,13 @@ def check_level(level, placed_path):
 def placed_levels():
     levels = []
     for level in PIN_SIDES:
-        for stage in ("place", "global_place"):
+        for stage in ("final", "place", "global_place"):
             path = f"build/{level}/{stage}.odb"
             if os.path.exists(path):
                 levels.append((level, path))
                 break
         else:
-            if level == "bwt_pass":
-                fail("bwt_pass has no placed database")
-            else:
-                print(f"{level} is not placed, not checked")
+            fail(f"{level} has no placed database")
     return levels
 
 
