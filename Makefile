@@ -575,7 +575,7 @@ signoff:
 	for level in $(PARTITIONS) bwt_top; do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory clock-targets flat-timing-all reset-sim scan-sim-all || failed=1; \
+	$(MAKE) --no-print-directory clock-targets flat-timing-all scan-enable-paths-all reset-sim scan-sim-all || failed=1; \
 	$(MAKE) --no-print-directory handoff-copy || failed=1; \
 	test $$failed -eq 0
 

@@ -137,6 +137,39 @@ clock-gate-probe: | $(LIB_FILES)
 	  PROBE_LEVEL=$(PROBE_LEVEL) PROBE_LIBS="$(if $(PROBE_LEVEL),$(LIB_FILES) $(PROBE_VIEWS),$(foreach lib,$(LIB_FILES),$(if $(findstring _SEQ_LVT_,$(lib)),$(lib))))" \
 	  $(RUN_STA) scripts/clock_gate_probe.tcl)
 
+# Worst scan_en paths of one level (SCAN_LEVEL) at one corner, under its
+# shift constraints or those that SCAN_SDC names. The top is timed on the
+# partitions' views of that corner.
+SCAN_LEVEL     ?= bwt_top
+SCAN_SDC       ?= constraints/$(SCAN_LEVEL).shift.sdc
+SCAN_CORNER     = $(if $(filter fast BC,$(CORNER)),fast,slow)
+SCAN_CELL_LIBS  = $(if $(filter fast,$(SCAN_CORNER)),$(FAST_LIB_FILES),$(LIB_FILES))
+SCAN_VIEWS      = $(if $(filter bwt_top,$(SCAN_LEVEL)),$(foreach partition,$(FLAT_PARTITIONS),$(FLAT_BUILD)/$(partition)/$(partition)_$(SCAN_CORNER).lib),$(SRAM_LIB_FILES))
+SCAN_RUN        = $(SCAN_LEVEL)_$(SCAN_CORNER)$(if $(filter constraints/%,$(SCAN_SDC)),,_$(basename $(notdir $(SCAN_SDC))))
+
+.PHONY: scan-enable-paths scan-enable-paths-all scan-enable-cases
+scan-enable-paths: | $(LIB_FILES) $(FAST_LIB_FILES)
+	$(call flat_run,$(FLAT_DIR)/scan_en_$(SCAN_RUN).log,\
+	  SCAN_LEVEL=$(SCAN_LEVEL) SCAN_CORNER=$(SCAN_CORNER) SCAN_SDC=$(SCAN_SDC) \
+	  SCAN_REPORTS=$(FLAT_DIR)/scan_en_$(SCAN_RUN) SCAN_LIBS="$(SCAN_CELL_LIBS) $(SCAN_VIEWS)" \
+	  $(RUN_STA) scripts/scan_enable_paths.tcl)
+
+scan-enable-paths-all:
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  for corner in WC BC; do \
+	    $(MAKE) --no-print-directory SCAN_LEVEL=$$level CORNER=$$corner scan-enable-paths || failed=$$((failed + 1)); \
+	  done; \
+	done; \
+	echo "scan-enable-paths-all: $$failed of 6 sessions failed"; \
+	test $$failed -eq 0
+
+# With scan_en held at 1 no path starts at it, and the session must fail.
+scan-enable-cases:
+	@! $(MAKE) --no-print-directory SCAN_LEVEL=bwt_pass SCAN_SDC=tests/cases/scan_en_held.sdc scan-enable-paths
+	@grep -q "^scan-enable-paths: FAIL no setup path starts at scan_en" $(FLAT_DIR)/scan_en_bwt_pass_slow_scan_en_held.log
+	@echo "scan-enable-cases: scan_en held at 1 fails, as it must"
+
 # The SPEF conversion: the good case must give the expected file, grounded
 # and left out (--early), the bad
 # case (a coupling capacitor with no node on the net that lists it) must

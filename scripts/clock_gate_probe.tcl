@@ -82,23 +82,18 @@ if {!$registers || ![llength $gates]} {
   stop "$top has $registers registers and [llength $gates] clock gates"
 }
 
-set free ""
-if {$level eq ""} {
-  set free [unclocked]
-  set_case_analysis 1 [get_ports scan_en]
-}
+set free [unclocked]
+set_case_analysis 1 [get_ports scan_en]
 set held [unclocked]
 suppress_msg 1521
 set_logic_dc [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
 set unknown [unclocked]
 
 puts "clock-gate-probe: $top, $registers registers, [llength $gates] clock gates"
-if {$free ne ""} {
-  puts "clock-gate-probe: SE free: $free registers without a capture edge"
-}
+puts "clock-gate-probe: SE free: $free registers without a capture edge"
 puts "clock-gate-probe: SE held at 1: $held registers without a capture edge"
 puts "clock-gate-probe: SE held at 1, unknown at every gate: $unknown registers without a capture edge"
-if {$unknown || ($free ne "" && $free)} {
+if {$unknown || $free} {
   stop "registers stay without a capture edge with SE free or unknown"
 }
 if {$held} {

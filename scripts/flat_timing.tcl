@@ -246,25 +246,6 @@ set ::clock_tree_built 1
 read_sdc [need_file constraints/bwt_top.$mode.sdc]
 set period [get_property [get_clocks core_clk] period]
 
-# Clock gates in shift
-# With SE at a constant 1 the timer enables the kit's conditional CLK to GCLK
-# arc, which has only a fall edge, and disables the rise arc beside it, so
-# every flop behind a gate loses its capture edge. SE is set unknown at each
-# gate, which leaves both arcs, and scan_en stays constant everywhere else.
-if {$mode eq "shift"} {
-  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-  if {![llength $gates]} {
-    stop "shift mode finds no clock gate"
-  }
-  set gate_enables [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-  if {[llength $gate_enables] != [llength $gates]} {
-    stop "[llength $gates] clock gates have [llength $gate_enables] SE pins"
-  }
-  suppress_msg 1521
-  set_logic_dc $gate_enables
-  puts "flat-timing: SE unknown at [llength $gate_enables] clock gates"
-}
-
 # ============================================================================
 # Slack
 # ============================================================================
@@ -318,6 +299,26 @@ foreach {side label} {max setup min hold} {
   }
   report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 1 > $reports/${label}_worst.txt
+}
+
+# Scan enable
+# In shift mode scan_en is free, and its worst paths into the scan flops and
+# clock gates are written in full. A shift session that times no path from
+# it fails.
+if {$mode eq "shift"} {
+  puts ""
+  puts "The worst paths from scan_en (slack ps, start group, end group, path):"
+  foreach {side label} {max setup min hold} {
+    set path_ends [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 1 \
+      -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $path_ends]} {
+      stop "no $label path starts at scan_en"
+    }
+    puts "  $label"
+    puts [path_row [lindex $path_ends 0]]
+    report_checks -from [get_ports scan_en] -path_delay $side -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 > $reports/scan_en_${label}.txt
+  }
 }
 
 # Named endpoints
