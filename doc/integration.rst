@@ -54,8 +54,8 @@ inside, and both clocks must run while either is low. ``core_rst_n`` must stay
 low for at least 16 ``core_clk`` cycles and ``reg_rst_n`` for at least 4
 ``reg_clk`` cycles. After a core reset the engine writes the identity seed into
 pass 0 for about 600 cycles and reports ``STATUS.ready`` once it is done. Blocks
-may be sent at once, because the ingest buffer holds them until the seed is
-complete.
+may be sent at once. The ingest buffer takes up to 24 beats while the seed is
+written, and ``s_axis_tready`` holds back the rest until the frame takes beats.
 
 4 Test
 ======
@@ -64,17 +64,22 @@ Scan runs at 10 ns with ``scan_en`` and ``test_mode`` at 1. The nine chains
 enter on ``scan_in`` and leave on ``scan_out``. Chains 0 to 7 run through the
 five partitions on ``core_clk`` with a lockup latch at every partition boundary,
 and chain 8 holds the ``reg_clk`` registers. With ``test_mode`` at 1 no memory is
-written or read. A core reset must follow every test session, so that the seed
-is written again before functional traffic.
+written or read. After test, both resets are applied as at power-up (the
+interface, section 5.1), and the core reset writes the seed again before
+functional traffic.
+
+The shift constraints hold ``test_mode`` at 1, which is static for a whole test
+session, and leave ``scan_en`` free. Its fall at the end of shift and its rise
+after capture are timed against the 10 ns shift clocks with the tester's 4 ns
+budget, as are the capture paths.
 
 The clock gates are the kit's ``ICGx1``. With ``scan_en`` held at 1, OpenSTA
 (also inside OpenROAD) takes the gate's conditional clock arc, which has a fall
 edge only, and drops its rising edge, so on the kit's views the flops behind
-the gates are not timed in shift. A shift analysis with that timer must either
+the gates are not timed. An analysis that holds ``scan_en`` at 1 must either
 read views whose conditional arc is made unconditional, as the sign-off command
 does, or leave ``SE`` unknown at every gate (``set_logic_dc`` on the gates'
-``SE`` pins), as the block's own flat timing does. The shift constraints as
-delivered hold ``scan_en`` at 1 and leave the gates alone.
+``SE`` pins). With ``scan_en`` free, as delivered, both arcs stay.
 
 5 Deliverables
 ==============

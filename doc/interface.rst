@@ -57,8 +57,10 @@ between blocks, and ``s_axis_tvalid`` may rise without waiting for
 
 The ingest buffer holds 24 beats. The frame takes one beat from it at most every
 8 cycles, so a source that sends faster than that sees ``s_axis_tready`` fall
-once the buffer is full. ``s_axis_tready`` is low while the core is in reset and
-while ``CONTROL.ingest_enable`` is 0.
+once the buffer is full. ``s_axis_tready`` is registered and keeps room for a
+beat in every cycle in which it is high, so with 23 beats held and none
+arriving it is high only in alternate cycles. ``s_axis_tready`` is low while
+the core is in reset and while ``CONTROL.ingest_enable`` is 0.
 
 2.2 Malformed blocks
 --------------------
@@ -88,7 +90,9 @@ holds the primary index, the ``j`` with ``SA[j] = 0``, and is constant over
 all beats of the block. Blocks leave in the order in which they were ingested,
 and a block's output starts about five block periods after its last ingest
 beat. The sink may hold ``m_axis_tready`` low for any number of cycles, which
-extends the block period and stalls the engine without loss.
+extends the block period and stalls the engine without loss. Blocks move on
+only between whole blocks, so while the source stops inside a block, the blocks
+sent before it that have not started to leave wait for the rest of it.
 
 4 Register port
 ===============
@@ -101,7 +105,8 @@ The register port runs on ``reg_clk``. A request is a one-cycle pulse on
 cycle. The port answers each request with a one-cycle pulse on ``reg_ack``,
 with ``reg_rdata`` valid in that cycle for a read (0 for a write). The host
 must not issue a new request before the previous one is acknowledged. A request
-made while another is outstanding is dropped without an acknowledge.
+made while another is outstanding is dropped without an acknowledge. A request
+may be made in the cycle of the previous ``reg_ack``.
 
 The request is executed in the core domain through a four-phase handshake, so
 ``reg_ack`` comes 6 to 12 ``reg_clk`` cycles after ``reg_req``. Because a read
@@ -131,10 +136,10 @@ addr     name          type  reset        contents
 =======  ============  ====  ===========  ====================================================
 
 An error event and a write of 1 to the same ``ERROR`` bit in the same core
-cycle leave the bit set. ``busy`` is 1 while any partition holds a present
-block or the ingest buffer holds a beat. While the engine is idle, with no
-block in flight and no beat offered, every block period lasts 608 core cycles,
-so ``PERIOD`` reads 608.
+cycle leave the bit set. ``busy`` is 1 while a block is open at ingest or in
+any partition, or the ingest or output buffer holds a beat. While the engine is
+idle, with no block in flight and no beat offered, every block period lasts 608
+core cycles, so ``PERIOD`` reads 608.
 
 5 Resets
 ========
@@ -194,6 +199,7 @@ free. The core and its registers keep running. ``reg_req`` is ignored while
 
 In functional mode ``scan_en`` and ``test_mode`` are 0. With ``test_mode`` at 1
 every SRAM chip enable and write enable is held off, so shift and capture never
-change a memory. After test, a core reset reseeds pass 0. Chains 0 to 7 run
+change a memory. After test, both resets are applied as at power-up
+(section 5.1), and the core reset reseeds pass 0. Chains 0 to 7 run
 through the frame and the four passes, with a lockup latch at every partition
 boundary, and chain 8 holds the ``reg_clk`` registers.

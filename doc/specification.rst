@@ -13,7 +13,8 @@ Gangneung-BWT computes the Schindler transform of order 4 of 2 KiB blocks for
 an inline storage compression chip. Every rotation of a block is sorted by its
 first four bytes, ties are broken by position, and the engine emits the last
 column and the primary index. It runs at 1.125 GHz (888.8 ps) at the SS corner,
-0.63 V and 100 C, and sustains one block every 1,300 cycles or fewer, so
+0.63 V and 100 C, and sustains one block every 1,300 cycles or fewer on data
+whose scatter stalls stay within about 50 cycles a block (section 4.5), so
 sixteen engines keep pace with a PCIe Gen5 x8 host link.
 
 The sort is a least-significant-digit radix sort of four stable counting
@@ -176,7 +177,8 @@ Sort (from cycle 200).
   one entry per cycle, 2048 cycles. During the first 256 sort cycles it also
   forwards its current bucket starts downstream, one word in two cycles, so that
   the single-port bucket-start macro can take the upstream pass's words in the
-  other cycles.
+  other cycles. An absent block's word 127 from an upstream pass lands on one
+  of these forwarding reads, which then waits a cycle.
 
 The pass pulses ``period_done`` when all of these hold: its window is over, its
 sort is complete and its block-done flag has left, its bucket starts are
@@ -211,8 +213,12 @@ The period of a pass is the window (200 cycles), 1024 sort cycles, the pipeline
 depth, the 7-cycle scatter drain, the link latency of the block-done flag and
 the round trip of ``period_done`` and ``period_step`` through the stations,
 about 1,250 cycles on a block with no stalls. That leaves about 50 cycles of
-the 1,300-cycle target for scatter stalls. With ``LANES`` = 1 the target is
-2,600 cycles. The testbench measures the figure on the workload.
+the 1,300-cycle target for scatter stalls. Data whose successive scatter writes
+keep to one bank stall the update, down to one write a cycle. A stream of
+205-byte gradients takes 1,363 cycles a block, and blocks whose pass-0 writes
+follow one bank take 2,235, against the bound of about 2,270 cycles at one
+write a cycle. The rate target is missed on such data. With ``LANES`` = 1 the
+target is 2,600 cycles. The testbench measures the figure on the workload.
 
 A period in which no partition holds a present block and the frame takes no
 beat lasts exactly 608 cycles. Pass 0 takes the frame's absent start word 127
@@ -252,8 +258,9 @@ blk_data         128    block word, or the start word in bits 31:0
 ===============  =====  ==============================================================
 
 A present block's start words 0 to 127 are sent in order, word 127 last. An
-absent block sends start word 127 alone with ``blk_present`` clear. The
-receiver sets ``next_present`` from start word 127.
+absent block sends start word 127 alone with ``blk_present`` clear. A pass
+sends it from its output flop at the end of sort cycle 200. The receiver sets
+``next_present`` from start word 127.
 
 5.3 Order link
 --------------
@@ -315,7 +322,7 @@ out_data            out  16     frame      two last-column bytes
 out_last            out  1      frame      beat 1023 of a block
 out_index           out  11     frame      primary index of the block
 stat_seeded         out  1      frame      identity seed complete (level)
-stat_busy           out  1      frame      a present block in the frame or a block being ingested (level)
+stat_busy           out  1      frame      a block being ingested, or closed at ingest and not yet taken by the output buffer (level)
 stat_short_block    out  1      frame      pulse, a block closed early by in_last
 stat_long_block     out  1      frame      pulse, beat 127 without in_last
 stat_block_in       out  1      frame      pulse, a block closed at ingest
@@ -550,8 +557,10 @@ partitions' common sink target.
 
 Inside a partition the tree starts at the clock pin. The SRAM clock pins are
 taken off the macro tree and hung on the register tree, so that the tree builder
-does not clock them ahead of the flops. Clock nets route on M5 and M6 in the
-partitions and up to M7 at the top, with double width and double spacing.
+does not clock them ahead of the flops. Clock nets route on M4 to M6 in the
+partitions and M4 to M7 at the top, at minimum width and spacing except the
+top's trunk, hub, arms and taps, which take double spacing at minimum width
+(the deck forbids even multiples of the minimum width).
 ``reg_clk`` is a small tree at the west edge. In shift mode both clocks run at
 10 ns from their own ports.
 
@@ -618,8 +627,9 @@ Each partition has 8 scan chains. The top concatenates the frame and the four
 passes into 8 core chains along the ring, with a lockup latch at each partition
 boundary, and the ``reg_clk`` registers form chain 8. Clock gates are ICGx1 with
 their test enable driven by ``scan_en``. With ``test_mode`` at 1 every SRAM
-chip enable and write enable is held off, and after test a core reset reseeds
-pass 0 before the engine reports ready.
+chip enable and write enable is held off. After test, both resets are applied
+as at power-up (the interface, section 5.1), and the core reset reseeds pass 0
+before the engine reports ready.
 
 13 Power
 ========

@@ -39,6 +39,9 @@ What is open (`signoff/pending`):
   moves the frame's boundary hold by 9.4 ps, so it needs the top's ECO and
   sign-off again. The flat skew and insertion limits are met.
 
+Open, outside sign-off: the block rate misses its 1,300-cycle target on data
+whose pass-0 scatter writes keep to one bank (table below, specification 4.5).
+
 The table gives the targets of the specification against the release run.
 Each figure names its commit and run. Figures that rest on the abstract,
 typical-only SRAM views are estimates.
@@ -50,7 +53,7 @@ typical-only SRAM views are estimates.
 | sign-off command with the release bars (`--release`), every level | SIGNOFF PASS | SIGNOFF PASS at all three (29, 29 and 30 checks) | da5957f on the release run's databases (`runs/release_1_0.rst`, section 6) | met |
 | sustained block rate (workload) | at most 1,300 cycles a block | 1,258 | 313de58, top sign-off (`bench_block_cycles`) | met |
 | block rate, source at one beat per 10 cycles | at most 1,300 (locked goal) | 1,280 | same run (`bench_paced_block_cycles`) | met |
-| worst single period in the workload | no limit | 1,363 (205-byte gradient, as the model predicts) | same run | known weakness |
+| block rate on data whose scatter writes keep to one bank | at most 1,300 cycles a block | 1,363 in every period on 205-byte gradients (B[i] = i mod 205); 2,235 on blocks whose pass-0 scatter writes follow one bank of the folded map | cycle model on `tests/cases/modulo205` and `one_bank` (`make model`, cases from `tests/cases/make_rate_cases.py`); the bench has no test for such a stream | missed |
 | power, sustained workload at TT (estimate) | no limit | pass 87.6 mW, frame 83.1 mW, top 441.7 mW for the whole engine, each partition counted with its own run | each level's sign-off run (`power`) | figure |
 | code coverage, lines / branches | at least 90% / 90% | pass 100% / 100%, frame 100% / 100%, top 100% / 99.8% | each level's sign-off run | met |
 | mutants caught, all / control | 85% / 70% | pass 90.0% / 90.0% (86.7% / 90.0% with the top's bench alone), frame 100% / 85.0%, top 86.7% / 80.0% | each level's sign-off run | met |
@@ -106,10 +109,11 @@ sign-off and is needed to judge every level.
 | `make model` | the reference model against a direct sort on the project's cases, and the cycle model |
 | `make synth` / `make place` | synthesis and placement of every level, into `build/` |
 | `make views-bwt_pass`, `make gds-bwt_top` and the like | a level through the clock tree, routing, the ECO (repairs with incremental routing, then threshold-voltage swaps; a second round `eco_fix` where the level sets `ECO_FIX`; also hold at `fast_early`: at the top the partitions' fast views with coupling at its early bound, in the partitions their own parasitics with coupling at that bound, and at the top its own as well; the hold of paths that `test_mode` launches is left out, since both modes hold it constant), delay cells ahead of the endpoints that the hold repair leaves under its margin, keep-outs at unread macro outputs while the route and the ECO route where the level sets `ROUTE_UNREAD_PIN_KEEPOUT`, a `route_fix` stage where the level sets `ROUTE_FIX` (markers at unread macro pins), fill, GDS and its timing views (slow, typical, fast and fast_early) |
-| `make signoff` | every level from a clean checkout to GDS, the top's views, the hand-off files, the sign-off command on each, then `clock-targets`, `flat-timing-all`, `reset-sim` and `scan-sim-all`, and last the hand-off folders (`make handoff-copy`); each level's `config.mk` pins the thread count of every placement, tree, routing and ECO stage to that of its run of record (`STAGE_THREADS`, `THREADS_eco`), over `THREADS` |
+| `make signoff` | every level from a clean checkout to GDS, the top's views, the hand-off files, the floorplan check of every level's final database (`make check-floorplan-final`), the sign-off command on each, then `clock-targets`, `flat-timing-all`, `scan-enable-paths-all`, `reset-sim` and `scan-sim-all`, and last the hand-off folders (`make handoff-copy`); each level's `config.mk` pins the thread count of every placement, tree, routing and ECO stage to that of its run of record (`STAGE_THREADS`, `THREADS_eco`), over `THREADS` |
 | `make handoff-bwt_pass` and the like | the level's `LEVEL.budget` (every port's delay budget from its functional constraints) and `LEVEL.latency` (clock arrival at registers and macro clock pins at SS, TT and FF), from its routed database; `make handoff-cases` is its bad input |
 | `make handoff` | every level built as `make signoff` builds it, then each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, constraints, budget and latency files copied into `build/handoff/LEVEL` with a manifest of sizes, SHA-256 sums and the commit (`doc/integration.rst`, section 5); a missing or empty file stops it before it copies; `make handoff-copy-cases` is its bad input, a scratch pass folder without its GDS |
-| `make clock-gate-probe`, `make clock-gate-probe PROBE_LEVEL=bwt_pass` | the registers left without a capture edge in shift on the kit's clock gate view, with `SE` held at 1 and with it unknown at the gates, on a case of one gate or on a level's final netlist |
+| `make clock-gate-probe`, `make clock-gate-probe PROBE_LEVEL=bwt_pass` | the registers left without a capture edge in shift on the kit's clock gate view, with `SE` free, held at 1 and with it unknown at the gates, on a case of one gate or on a level's final netlist |
+| `make scan-enable-paths-all`, `make scan-enable-paths SCAN_LEVEL=bwt_pass CORNER=BC` | the worst setup and hold paths from `scan_en` of each level in shift, from its final netlist and SPEF (the top on the partitions' views), at SS and FF; a session in which no path starts at `scan_en` fails, and `make scan-enable-cases` is its bad input (`scan_en` held at 1) |
 | `make coverage` | the sign-off coverage check of every level |
 | `make clock-targets`, `make flat-timing-all` | the clock targets (one session a corner) and flat timing across the routed levels; the partitions' SPEFs are read as `scripts/flat_spef.py` writes them, with coupling grounded; `make flat-timing MODE=func CORNER=fast FLAT_COUPLING=early` leaves every coupling capacitor out (its early bound for hold); `FLAT_PATHS='pin ...'` (with `$$` for `$`) writes those endpoints' paths in full |
 | `make LEVEL=bwt_top script SCRIPT=scripts/view_hold.tcl STAGE_CORNERS=fast VIEW_HOLD_PINS='pin ...'` | the same endpoints timed at the top on the partitions' views (with `VIEW_EARLY=1` and `MACRO_FAST_LIB_FILES` naming the fast_early views, as the top's ECO reads them) |
