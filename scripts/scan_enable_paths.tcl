@@ -47,7 +47,7 @@ foreach {side label} {max setup min hold} {
     continue
   }
   set path_end [lindex $path_ends 0]
-  set slack [format %.1f [sta::time_sta_ui [get_property $path_end slack]]]
+  set slack [format %.1f [get_property $path_end slack]]
   puts [format "scan-enable-paths: worst %-5s %8s ps  %s" $label $slack \
     [get_full_name [get_property $path_end endpoint]]]
   report_checks -from [get_ports scan_en] -path_delay $side -format full_clock_expanded \
