@@ -91,12 +91,14 @@ def read_config(level):
     return settings
 
 
+# Fill cells of a finished database are not counted.
 def utilization(block):
     core = block.getCoreArea()
     used = 0
     for inst in block.getInsts():
         master = inst.getMaster()
-        used += master.getWidth() * master.getHeight()
+        if master.getType() != "CORE_SPACER":
+            used += master.getWidth() * master.getHeight()
     return 100.0 * used / core.area()
 
 
@@ -299,7 +301,8 @@ def check_layers(level, block, settings):
 
 
 def driven_by_port(net, port, depth=0):
-    # Repair buffers may stand between the port and the flops.
+    # Repair buffers and hold delay cells may stand between the port and the
+    # flops.
     if net is None or depth > 30:
         return False
     if any(bterm.getName() == port for bterm in net.getBTerms()):
@@ -307,7 +310,7 @@ def driven_by_port(net, port, depth=0):
     for iterm in net.getITerms():
         if iterm.isOutputSignal():
             master = iterm.getInst().getMaster().getName()
-            if master.startswith("BUF"):
+            if master.startswith(("BUF", "HB")):
                 return driven_by_port(iterm.getInst().findITerm("A").getNet(), port, depth + 1)
     return False
 
