@@ -36,8 +36,10 @@ DR-5    serious   Balanced SRAM clock pins leave macro hold to    SRAM pins insi
                                                                                                                   (+1.8 ps at the early coupling bound), hold
                                                                                                                   buffers 5.4%, 5.0% and 8.1%
                                                                                                                   (``runs/release_1_0.rst``).
-DR-6    serious   The first outline left the bottom row 2.5 um    Sizes from the flop count and macros at 54%     Floorplan check in CI on each placed level.
-                  short and the frame below the smallest gate.    (specification 10.2).
+DR-6    serious   The first outline left the bottom row 2.5 um    Sizes from the flop count and macros at 54%     Floorplan check, in CI on the pass at global
+                  short and the frame below the smallest gate.    (specification 10.2).                           placement and in ``make signoff`` on every
+                                                                                                                  level's final database
+                                                                                                                  (``runs/twelfth_pass.rst``, section 3).
 DR-7    serious   A 2% top share of IR drop fails with bumps      Bumps every 40 um per rail as 16 um pads, 2.5%  signoff ``ir`` at every level: top 2.24%,
                   every 50 um.                                    top and 0.5% per partition.                     pass 0.49%, frame 0.42% (estimates, on the
                                                                                                                   abstract SRAM views).

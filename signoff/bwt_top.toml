@@ -88,8 +88,8 @@ reason = "lockup latches join the scan chains at every partition boundary and at
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "reg_rst_n"]
-modes  = ["func"]
-reason = "each raw reset is sampled by a two-flop synchronizer in each domain that uses it"
+modes  = ["func", "shift"]
+reason = "each raw reset is sampled by a two-flop synchronizer in each domain that uses it, in functional mode and in the capture cycle of a scan test alike"
 
 [[crossing]]
 scheme = "synchroniser"
