@@ -117,8 +117,12 @@ set_output_delay {*}$reg_reference  -max 4000 $reg_scan_outputs
 
 # Scan enable
 # scan_en reaches the scan flops and clock gates of both clocks, so it holds
-# the tester's budget against each.
+# the tester's budget against each. The registers of each clock are timed
+# against that clock's reference alone, since the tester drives scan_en once
+# for both and a launch against the other clock is no path of its own.
 set_input_delay  {*}$core_reference -min 0    [get_ports scan_en]
 set_input_delay  {*}$core_reference -max 4000 [get_ports scan_en]
 set_input_delay  {*}$reg_reference  -min 0    [get_ports scan_en] -add_delay
 set_input_delay  {*}$reg_reference  -max 4000 [get_ports scan_en] -add_delay
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
