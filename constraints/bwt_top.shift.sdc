@@ -55,9 +55,11 @@ set_case_analysis 1 [get_ports test_mode]
 
 # Register port handshake
 # The register port's synchronizers stay in place while the chains shift,
-# and keep the functional bound of one core period.
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# and keep the functional bound of one core period. The bound starts at the
+# registers of each clock, so that a tester input timed against one clock
+# and captured by the other keeps its own budget.
+set_max_delay 888.8 -ignore_clock_latency -from [all_registers -clock reg_clk -clock_pins] -to [get_clocks core_clk]
+set_max_delay 888.8 -ignore_clock_latency -from [all_registers -clock core_clk -clock_pins] -to [get_clocks reg_clk]
 
 # The two clocks have no phase relation, so a hold check between them has
 # no meaning.
@@ -117,12 +119,8 @@ set_output_delay {*}$reg_reference  -max 4000 $reg_scan_outputs
 
 # Scan enable
 # scan_en reaches the scan flops and clock gates of both clocks, so it holds
-# the tester's budget against each. The registers of each clock are timed
-# against that clock's reference alone, since the tester drives scan_en once
-# for both and a launch against the other clock is no path of its own.
+# the tester's budget against each.
 set_input_delay  {*}$core_reference -min 0    [get_ports scan_en]
 set_input_delay  {*}$core_reference -max 4000 [get_ports scan_en]
 set_input_delay  {*}$reg_reference  -min 0    [get_ports scan_en] -add_delay
 set_input_delay  {*}$reg_reference  -max 4000 [get_ports scan_en] -add_delay
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
