@@ -48,6 +48,9 @@ P-10    bwt_pass   route_fix  0b3c557   +4.6         0         +6.5         0   
 F-7     bwt_frame  eco        0b3c557   +4.7         0         +8.1         0         0      36,398       4,894
 T-11    bwt_top    eco_fix    0b3c557   0.0          0         +2.0         0         0      16,288       2,960
 T-12    bwt_top    eco_fix    313de58   0.0          0         +2.2         0         0      16,346       2,965
+P-11    bwt_pass   route_fix  a6f6f6d   +4.6         0         +6.5         0         0      33,608       4,566
+F-8     bwt_frame  eco        a6f6f6d   +4.7         0         +8.1         0         0      36,398       4,894
+T-13    bwt_top    eco_fix    cd48596   0.0          0         +1.9         0         0      16,341       2,965
 ======  =========  =========  ========  ===========  ========  ===========  ========  =====  ===========  ===============
 
 T-10 ran T-9's two ECO rounds again at the same 7 threads, in a worktree of
@@ -66,6 +69,11 @@ T-11 is the first top of that rebuild. Flat, it left two frame outputs over
 their budget at SS and -1.2 ps of hold at the early coupling bound. T-12 ran
 its two ECO rounds again from the same routed top, with the ECO inputs of
 313de58, and is the top of release 1.0 (``release_1_0.rst``).
+
+P-11, F-8 and T-13 are the twelfth pass, rebuilt from an empty build folder
+(``twelfth_pass.rst``). The partitions' figures equal P-10's and F-7's. T-13
+is the first top whose ECO drives every partition clock pin from a BUFx4 or
+stronger. Its stage inputs equal those of cd48596.
 
 P-1 is the first placement, timed again with scan_en and test_mode held at 0
 and with the strap budget of the time. The flow's own report of that run read

@@ -10,7 +10,50 @@ identical pass partitions and a top, with 54 SRAM macros. Blocks enter on a
 sideband. The specification is in `doc/specification.rst` and the ports and
 registers in `doc/interface.rst`.
 
-![routed top, release 1.0](runs/bwt_top_final.png)
+![routed top, twelfth pass (T-13)](runs/bwt_top_final.png)
+
+## Twelfth pass
+
+The twelfth pass rebuilt every level from an empty build folder, at the
+pinned thread counts, for three changes: shift mode times `scan_en` at every
+level, `make signoff` runs the floorplan check on every level's final
+database, and the top's ECO drives each partition clock pin from a BUFx4 or
+stronger (`runs/twelfth_pass.rst`). Its databases are P-11, F-8 and T-13,
+and their stage inputs equal those of cd48596. The partitions came out as in
+release 1.0 and give SIGNOFF PASS with 29 checks each. The top's sign-off
+command was still running when this was written, so the top is not signed
+off on this pass.
+
+What is open:
+
+- The top's sign-off on T-13 (`signoff run signoff/bwt_top.toml --record`,
+  started on the finished top) has not landed.
+- At the early coupling bound, flat at FF, three partition output pins take
+  0.1 to 0.2 ps less than their hold budget of 0 on the top's side
+  (`u_frame/dn_blk_data[85]`, `u_pass2/dn_ord_data[41]`,
+  `u_pass2/dn_ord_valid[1]`), while flat hold is +0.6 ps. The fix is
+  `make budget-list` and the top's two ECO rounds again.
+- Outside sign-off, the block rate misses its 1,300-cycle target on data
+  whose pass-0 scatter writes keep to one bank (specification 4.5).
+
+`signoff/pending` is empty. The table gives what this pass measured.
+
+| target | limit | measured | commit, run | state |
+|---|---|---|---|---|
+| sign-off command, bwt_pass / bwt_frame | SIGNOFF PASS | SIGNOFF PASS at both, 29 checks each; setup +4.6 / +4.7 ps, hold +6.5 / +8.1 ps | 1cc10ec, `signoff run` on P-11 and F-8 (`runs/twelfth_signoff_bwt_*.log`) | met |
+| sign-off command, bwt_top | SIGNOFF PASS | not landed | cd48596, `signoff run --record` on T-13 | open |
+| top after both ECO rounds, flow's report | no violation | setup 0.0 ps (latch borrowing), hold +1.9 ps at FF, 0 router markers, 16,341 cells | T-13 (`runs/twelfth_pass.rst`, section 1) | met |
+| `scan_en` setup / hold in shift, each level | no violation | pass +4,466.9 / +47.7 ps, frame +4,630.1 / +42.3 ps, top +1,919.8 / +17.1 ps (worst setup at SS, worst hold at FF); before the change no path from `scan_en` was timed | cd48596, `make scan-enable-paths` (section 2) | met |
+| flat timing, func, SS / FF | no violation | setup 0.0 / 0.0 ps, hold +12.2 / +1.9 ps, every partition pin within its budget | cd48596, `make flat-timing` | met |
+| flat timing, shift, SS / FF | no violation | setup +283.2 / +527.9 ps, hold +12.2 / +1.9 ps; from `scan_en` setup +1,791.6 / +3,083.7 ps, hold +66.7 / +18.6 ps | same runs | met |
+| hold with coupling at its early bound, flat at FF | no target | func and shift +0.6 ps; three partition pins 0.1 to 0.2 ps under their budget | same runs, `FLAT_COUPLING=early` | open (budget) |
+| floorplan rules, every level's final database | pass | pass, frame and top pass (channels 9.98 to 10.03 um between passes, frame 5.00 um from the notch) | cd48596, `make check-floorplan-final` (section 3) | met |
+| partition pin to sinks, flat routed | 220 to 285 ps (specification 11.2) | every partition inside: frame 221.8 to 283.3 ps, passes 222.6 to 281.0 ps | cd48596, `make clock-targets` | met |
+| partition clock pins, flat routed | 240 ps, matched within 10 ps | 234.3 to 235.7 ps (spread 1.4 ps) at SS | same run | met |
+| clock insertion / skew across the hierarchy, flat | at most 595 / 100 ps | 521.0 / 63.9 ps at SS | same run | met |
+| four-state reset, scan shift | no unknown control output, every chain shifts | reset passes; scan shift passes on the final netlists of all three levels (8, 8 and 9 chains) | cd48596, `make reset-sim`, `make scan-sim-all` | met |
+| hand-off folders | every level's files and manifest | 11 files and a manifest a level (`runs/handoff`) | cd48596, `make handoff-copy` | met |
+| CI (`.ci/run`, empty build folder and HOME) | 11 steps pass | 11 of 11 | 1cc10ec | met |
 
 ## Release 1.0
 
@@ -29,15 +72,9 @@ both modes at SS and FF, with coupling grounded and at its early bound, the
 clock targets, the scan shift of every level and the four-state reset. The
 hand-off folders come from this run (`make handoff`, `doc/integration.rst`).
 
-What is open (`signoff/pending`):
-
-- `clock_window`: flat at SS, 59 of the frame's 4,796 flops lie up to 2.2 ps
-  past the specification's window of 220 to 285 ps from the partition pin.
-  The top's ECO sizes the delay buffer ahead of each partition pin by the
-  pin's arrival alone, and the BUFx2 that it chose ahead of the frame gives
-  a slow edge. A BUFx4 there puts every sink inside in a timing trial, but
-  moves the frame's boundary hold by 9.4 ps, so it needs the top's ECO and
-  sign-off again. The flat skew and insertion limits are met.
+What was open at release 1.0 (`signoff/pending`): `clock_window`, 59 of the
+frame's 4,796 flops up to 2.2 ps past the window of 220 to 285 ps from the
+partition pin, flat at SS. The twelfth pass closes it.
 
 Open, outside sign-off: the block rate misses its 1,300-cycle target on data
 whose pass-0 scatter writes keep to one bank (table below, specification 4.5).
