@@ -53,16 +53,16 @@ bwt_top,bench_adversarial_max_cycles,1250
 bwt_top,bench_block_cycles,1258
 bwt_top,bench_block_cycles_max,1363
 bwt_top,bench_paced_block_cycles,1280
-bwt_top,cell_area_um2,2956.33
+bwt_top,cell_area_um2,2965.16
 bwt_top,core_area_um2,172833
 bwt_top,die_area_um2,173531
-bwt_top,excepted_endpoints,420
-bwt_top,exceptions,16
-bwt_top,hold_slack_ns,0.002952
+bwt_top,excepted_endpoints,5377
+bwt_top,exceptions,15
+bwt_top,hold_slack_ns,0.001919
 bwt_top,max_delays_ns,0.8888
 bwt_top,period_ns,0.8888
-bwt_top,power_mw,441.589
+bwt_top,power_mw,441.74
 bwt_top,setup_slack_ns,0
 bwt_top,synth_cells,10745
-bwt_top,timed_endpoints,22656
-bwt_top,wire_length_um,292142
+bwt_top,timed_endpoints,27613
+bwt_top,wire_length_um,289578

@@ -204,8 +204,25 @@ constraints and the configuration, each found by the run itself:
   shift constraints now start the handshake's bound at the registers of each
   clock, which needs no exception.
 
-The third run (``--record``, at ``-j 8``) was still running when this record
-was written.
+The third run, with ``--record`` at ``-j 8``, gives SIGNOFF PASS with 29
+checks (``twelfth_signoff_bwt_top.log``). Its ``levels`` check read the
+partitions' runs above, and its four goals are met. ``record`` had nothing
+to compare, since the run wrote the top's rows of ``runs/signoff.csv``
+again (27,613 timed endpoints against 22,656 before, 15 exceptions against
+16). The run took 6,226 s, most of it in ``drc``, beside other work.
+
+=========================  ==================================================
+figure                     bwt_top (T-13)
+=========================  ==================================================
+setup slack at SS          0.0 ps (the lockup latches' time borrowing)
+hold slack at FF           +1.9 ps
+IR drop (estimate)         2.24% on VSS, 1.69% on VDD
+power (estimate)           441.7 mW for the whole engine
+mutants, all / control     86.7% / 80.0%
+coverage, lines, branches  100% / 99.8%
+DRC                        0 markers on 364 of 1,820 windows
+block rate                 1,258 cycles on the workload, 1,280 paced
+=========================  ==================================================
 
 6 The project's scripts
 =======================
@@ -254,7 +271,8 @@ top's ECO list, which needs both ECO rounds again, so it is left open.
 7 Not run
 =========
 
-* The top's sign-off on T-13 had not finished when this record was written.
+* The top's sign-off ran with ``--record`` only, so its ``record`` check
+  compared nothing.
 * The release bars (``--release``) were not run on this pass.
 * ``make clock-hold-report`` was not run again, so
   ``doc/clock_hold_report.rst`` keeps the figures of release 1.0.

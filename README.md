@@ -20,14 +20,13 @@ level, `make signoff` runs the floorplan check on every level's final
 database, and the top's ECO drives each partition clock pin from a BUFx4 or
 stronger (`runs/twelfth_pass.rst`). Its databases are P-11, F-8 and T-13,
 and their stage inputs equal those of cd48596. The partitions came out as in
-release 1.0 and give SIGNOFF PASS with 29 checks each. The top's sign-off
-command was still running when this was written, so the top is not signed
-off on this pass.
+release 1.0 and give SIGNOFF PASS with 29 checks each. The top gives
+SIGNOFF PASS with 29 checks, its `levels` check reading the partitions' runs
+and its four goals met, from a run with `--record`, which wrote its rows of
+`runs/signoff.csv` again because shift mode now times more endpoints.
 
 What is open:
 
-- The top's sign-off on T-13 (`signoff run signoff/bwt_top.toml --record`,
-  started on the finished top) has not landed.
 - At the early coupling bound, flat at FF, three partition output pins take
   0.1 to 0.2 ps less than their hold budget of 0 on the top's side
   (`u_frame/dn_blk_data[85]`, `u_pass2/dn_ord_data[41]`,
@@ -41,7 +40,7 @@ What is open:
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
 | sign-off command, bwt_pass / bwt_frame | SIGNOFF PASS | SIGNOFF PASS at both, 29 checks each; setup +4.6 / +4.7 ps, hold +6.5 / +8.1 ps | 1cc10ec, `signoff run` on P-11 and F-8 (`runs/twelfth_signoff_bwt_*.log`) | met |
-| sign-off command, bwt_top | SIGNOFF PASS | not landed | cd48596, `signoff run --record` on T-13 | open |
+| sign-off command, bwt_top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`record` not compared, since the run wrote it); setup 0.0 ps (latch borrowing), hold +1.9 ps, IR 2.24% (estimate), engine 441.7 mW (estimate), mutants 86.7% / 80.0%, DRC 0 on 364 of 1,820 windows | cd48596, `signoff run --record` on T-13 (`runs/twelfth_signoff_bwt_top.log`) | met |
 | top after both ECO rounds, flow's report | no violation | setup 0.0 ps (latch borrowing), hold +1.9 ps at FF, 0 router markers, 16,341 cells | T-13 (`runs/twelfth_pass.rst`, section 1) | met |
 | `scan_en` setup / hold in shift, each level | no violation | pass +4,466.9 / +47.7 ps, frame +4,630.1 / +42.3 ps, top +1,919.8 / +17.1 ps (worst setup at SS, worst hold at FF); before the change no path from `scan_en` was timed | cd48596, `make scan-enable-paths` (section 2) | met |
 | flat timing, func, SS / FF | no violation | setup 0.0 / 0.0 ps, hold +12.2 / +1.9 ps, every partition pin within its budget | cd48596, `make flat-timing` | met |
@@ -53,7 +52,7 @@ What is open:
 | clock insertion / skew across the hierarchy, flat | at most 595 / 100 ps | 521.0 / 63.9 ps at SS | same run | met |
 | four-state reset, scan shift | no unknown control output, every chain shifts | reset passes; scan shift passes on the final netlists of all three levels (8, 8 and 9 chains) | cd48596, `make reset-sim`, `make scan-sim-all` | met |
 | hand-off folders | every level's files and manifest | 11 files and a manifest a level (`runs/handoff`) | cd48596, `make handoff-copy` | met |
-| CI (`.ci/run`, empty build folder and HOME) | 11 steps pass | 11 of 11 | 1cc10ec | met |
+| CI (`.ci/run`, empty build folder and HOME) | 11 steps pass | 11 of 11 | 4a46130 | met |
 
 ## Release 1.0
 
