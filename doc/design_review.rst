@@ -30,12 +30,14 @@ DR-3    serious   A pair held by a full bank queue commits        Held operands 
                   waited, so two positions share an address.                                                      sink.
 DR-4    serious   An early tlast misaligns every later block by   Close at tlast or beat 127, pad or drop, error  ``tlast``.
                   448 bytes without an error.                     bit and counter (interface 2.2).
-DR-5    serious   Balanced SRAM clock pins leave macro hold to    SRAM pins inside the common window, every       Routed flat hold report at the fast corner
-                  pin-by-pin buffers, over 10% of cell area.      macro input driven from a flop on a shared      on macro pins, hold-buffer area per level:
-                                                                  net (specification 11.3).                       flat hold +2.2 ps at FF over every endpoint
-                                                                                                                  (+1.8 ps at the early coupling bound), hold
-                                                                                                                  buffers 5.4%, 5.0% and 8.1%
-                                                                                                                  (``runs/release_1_0.rst``).
+DR-5    serious   Balanced SRAM clock pins leave macro hold to    SRAM pins inside the common window, every       Routed flat hold report at the fast corner on
+                  pin-by-pin buffers, over 10% of cell area.      macro input driven from a flop on a shared      macro pins, hold-buffer area per level:
+                                                                  net (specification 11.3).                       flat hold +1.9 ps at FF over every endpoint
+                                                                                                                  (+0.6 ps at the early coupling bound, where
+                                                                                                                  three partition output pins are 0.1 to 0.2 ps
+                                                                                                                  under their hold budget), hold buffers 5.4%,
+                                                                                                                  5.0% and 8.1% (``runs/twelfth_pass.rst``,
+                                                                                                                  ``doc/clock_hold_report.rst``).
 DR-6    serious   The first outline left the bottom row 2.5 um    Sizes from the flop count and macros at 54%     Floorplan check, in CI on the pass at global
                   short and the frame below the smallest gate.    (specification 10.2).                           placement and in ``make signoff`` on every
                                                                                                                   level's final database
@@ -60,11 +62,10 @@ R-1     serious   Port delays against the clock edge with no      Every port bud
                   clock latency leave 41 ps for m_axis and need   partitions, counts from the mean register       timing of the port paths.
                   500 ps of hold delay on s_axis.                 arrival at each corner (at_mean_arrival).
 R-2     serious   Partitions that each meet a 300 ps / 60 ps      One pin-to-sink window for every partition      The project's flat clock-target script on the
-                  budget can be 130 ps apart flat.                (specification 11.2), widened from 50 to 65 ps  routed design: 67.6 ps of flat skew, pins
-                                                                  on the routed trees' flat figures, with the     236.3 to 241.3 ps, 57.4 and 61.5 ps within
-                                                                  top's share cut from 30 to 25 ps.               the partitions; 59 frame flops up to 2.2 ps
-                                                                                                                  past the window, open as ``clock_window``
-                                                                                                                  (``runs/release_1_0.rst``).
+                  budget can be 130 ps apart flat.                (specification 11.2), widened from 50 to 65 ps  routed design: 63.9 ps of flat skew, pins
+                                                                  on the routed trees' flat figures, with the     234.3 to 235.7 ps, 57.4 and 61.5 ps within
+                                                                  top's share cut from 30 to 25 ps.               the partitions, every sink inside the window
+                                                                                                                  (``runs/twelfth_pass.rst``).
 R-3     serious   Beats paced at the host rate (one per 10.16     Ingest buffer of 24 beats.                      ``paced`` (one beat every 10 cycles, FIGURE
                   cycles) stall a two-beat ingest buffer and                                                      paced_block_cycles at most 1,300).
                   give about 1,435 cycles a block.

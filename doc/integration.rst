@@ -36,13 +36,13 @@ all (shift)  both        4 ns                   4 ns
 ===========  ==========  =====================  =====================
 
 The mean register arrival is measured on the routed block at each corner and is
-handed over in ``bwt_top.latency`` (section 5). The table gives it for the
-routed top of release 1.0 (T-12), from the clock port.
+handed over in ``bwt_top.latency`` (section 5). The table gives it from that
+file, for the routed top that is handed over (T-13), from the clock port.
 
 =========  ========  ========  ========
 clock      SS        TT        FF
 =========  ========  ========  ========
-core_clk   491.5 ps  371.5 ps  301.1 ps
+core_clk   491.5 ps  371.7 ps  301.3 ps
 reg_clk    80.2 ps   57.8 ps   42.2 ps
 =========  ========  ========  ========
 
@@ -135,8 +135,9 @@ clocks, as for a routed block.
 The top's netlist instantiates the partitions, whose netlists are in their own
 folders. The partitions also write a fast view with coupling at its early
 bound (``LEVEL_fast_early.lib``) for the top's ECO, which is not handed over.
-The budget, latency and manifest files of the release run (313de58) are kept
-in ``runs/handoff``.
+The budget, latency and manifest files of the layout that is handed over are
+kept in ``runs/handoff``. They were collected at cd48596, on the P-11 pass,
+the F-8 frame and the T-13 top.
 
 The top's abstract is a rectangle of 510.084 by 340.2 um whose obstructions
 cover the notch too, because the kit's technology LEF defines no overlap layer
@@ -153,40 +154,49 @@ the SRAM clock pins on the register tree, and the top's own flops are delayed to
 the partitions' mean sink arrival. Hold is repaired in each partition against
 its port budgets, and at the top on the partitions' fast views and on a list of
 pins and endpoints taken from flat timing. The table gives the figures of the
-release run (P-10 pass, F-7 frame, T-12 top, at 313de58), at SS unless stated. Figures at the SRAM pins rest on the abstract SRAM views and are
+layout that is handed over (P-11 pass, F-8 frame, T-13 top), at SS unless
+stated. Figures at the SRAM pins rest on the abstract SRAM views and are
 estimates.
 
 ==========================================  ==========================  ============
 figure                                      measured                    limit
 ==========================================  ==========================  ============
-insertion delay, flat                       528.5 ps                    595 ps
-skew across the hierarchy, flat             67.6 ps                     100 ps
+insertion delay, flat                       521.0 ps                    595 ps
+skew across the hierarchy, flat             63.9 ps                     100 ps
 skew within a partition, flat               57.4 ps (pass), 61.5 ps     80 ps
                                             (frame)
-partition clock pins                        236.3 to 241.3 ps           240 ± 10 ps
-partition pin to sinks, flat                passes 222.6 to 284.9 ps,   220 to 285 ps
-                                            frame 237.2 to 287.2 ps
+partition clock pins                        234.3 to 235.7 ps           240 ± 10 ps
+partition pin to sinks, flat                passes 222.6 to 281.0 ps,   220 to 285 ps
+                                            frame 221.8 to 283.3 ps
 hold slack at FF, sign-off                  pass +6.5 ps, frame         0
-                                            +8.1 ps, top +2.2 ps
-hold slack, flat, functional, SS / FF       +12.5 / +2.2 ps             0
-hold slack, flat, shift, SS / FF            +12.5 / +2.2 ps             0
-hold slack, flat at FF, early bound         +1.8 ps (both modes)        no limit
+                                            +8.1 ps, top +1.9 ps
+hold slack, flat, functional, SS / FF       +12.2 / +1.9 ps             0
+hold slack, flat, shift, SS / FF            +12.2 / +1.9 ps             0
+hold slack, flat at FF, early bound         +0.6 ps (both modes);       no limit
+                                            three partition output
+                                            pins 0.1 to 0.2 ps under
+                                            their hold budget
 hold buffers, share of cell area            pass 5.4%, frame 5.0%,      under 10%
                                             top 8.1%
 ==========================================  ==========================  ============
 
-Fifty-nine of the frame's 4,796 flops lie up to 2.2 ps past the window of
-pin-to-sink delay that the specification gives each partition. The top's
-delay buffer ahead of the frame's clock pin drives it with a 75 ps slew, and
-every frame sink is 4 ps later than with a sharper edge. The flat limits on
-skew and insertion are met.
+Every flop and SRAM clock pin of every partition lies inside the window of
+pin-to-sink delay that the specification gives each partition. The top
+drives each partition clock pin from a BUFx4 or stronger.
 
 With every coupling capacitor at its early bound (a neighbour switching the
-same way), flat hold reads +1.8 ps at FF. No limit binds there. The partitions'
-timing views take the latest clock arrival for every clock-to-output arc, so
-they read hold across a boundary optimistic (by 6.5 ps with coupling
-grounded and 44.9 ps at the early bound on the worst such path). The
-engine's own views are written the same way, so hold at its ports is best
-judged on its netlist and SPEF rather than on its Liberty.
-The full clock and hold figures, each partition pin, link and boundary
-included, are in ``doc/clock_hold_report.rst``.
+same way), flat hold reads +0.6 ps at FF in both modes. No limit binds there,
+because sign-off grounds the coupling capacitors, but three partition output
+pins then take 0.1 to 0.2 ps less than their hold budget of 0 ps on the top's
+side: ``u_frame/dn_blk_data[85]``, ``u_pass2/dn_ord_data[41]`` and
+``u_pass2/dn_ord_valid[1]``. With coupling grounded every partition pin is
+within its budget.
+
+The partitions' timing views take the latest clock arrival for every
+clock-to-output arc, so they read hold across a boundary optimistic (on the
+T-9 top by 6.5 ps with coupling grounded and 44.9 ps at the early bound on
+the worst such path, ``runs/tenth_pass.rst``, section 4). The engine's own
+views are written the same way, so hold at its ports is best judged on its
+netlist and SPEF rather than on its Liberty. The full clock and hold figures,
+each partition pin, link and boundary included, are in
+``doc/clock_hold_report.rst``.

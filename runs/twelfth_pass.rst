@@ -93,8 +93,9 @@ The first top run of the script read -6,940.7 ps at ``u_pass3/scan_en``.
 against ``reg_clk`` reached the passes' registers under the one-period bound
 that the shift constraints set from ``reg_clk`` to ``core_clk`` for the
 register port's handshake. The tester drives ``scan_en`` once for both
-clocks, so each clock's registers are now timed against that clock's
-reference alone (two false paths through the port, each with its reason in
+clocks, so the handshake's bound now starts at the registers of each clock,
+and ``scan_en`` keeps its tester budget into either clock's registers with no
+exception on the port (section 5, and the reason in
 ``constraints/bwt_top.shift.sdc``). The new timed endpoints moved the sign-off
 figures ``timed_endpoints`` and ``exceptions`` (the case analysis on
 ``scan_en`` in shift is gone), so ``runs/signoff.csv`` was written again
@@ -274,6 +275,8 @@ top's ECO list, which needs both ECO rounds again, so it is left open.
 * The top's sign-off ran with ``--record`` only, so its ``record`` check
   compared nothing.
 * The release bars (``--release``) were not run on this pass.
-* ``make clock-hold-report`` was not run again, so
-  ``doc/clock_hold_report.rst`` keeps the figures of release 1.0.
+* ``make clock-hold-report`` did not run with the pass. It ran afterwards, at
+  62546d5, on the same databases (their ``final.v`` and ``final.spef`` equal
+  the hand-off manifests' SHA-256), and ``doc/clock_hold_report.rst`` gives
+  its figures. Its text is in ``runs/twelfth_clock_hold_report.txt``.
 * Flat timing and the clock targets were not run at the typical corner.

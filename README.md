@@ -50,6 +50,7 @@ What is open:
 | partition pin to sinks, flat routed | 220 to 285 ps (specification 11.2) | every partition inside: frame 221.8 to 283.3 ps, passes 222.6 to 281.0 ps | cd48596, `make clock-targets` | met |
 | partition clock pins, flat routed | 240 ps, matched within 10 ps | 234.3 to 235.7 ps (spread 1.4 ps) at SS | same run | met |
 | clock insertion / skew across the hierarchy, flat | at most 595 / 100 ps | 521.0 / 63.9 ps at SS | same run | met |
+| hold buffers / SLVT share of cells | under 10% / at most 25% | pass 5.4% / 7.8%, frame 5.0% / 10.4%, top 8.1% (with the 123 budget cells) / 4.7%, in the flat netlist | 62546d5, `make clock-hold-report` on P-11, F-8 and T-13 (`runs/twelfth_clock_hold_report.txt`, `doc/clock_hold_report.rst`) | met |
 | four-state reset, scan shift | no unknown control output, every chain shifts | reset passes; scan shift passes on the final netlists of all three levels (8, 8 and 9 chains) | cd48596, `make reset-sim`, `make scan-sim-all` | met |
 | hand-off folders | every level's files and manifest | 11 files and a manifest a level (`runs/handoff`) | cd48596, `make handoff-copy` | met |
 | CI (`.ci/run`, empty build folder and HOME) | 11 steps pass | 11 of 11 | 4a46130 | met |
