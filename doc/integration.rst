@@ -155,8 +155,10 @@ the partitions' mean sink arrival. Hold is repaired in each partition against
 its port budgets, and at the top on the partitions' fast views and on a list of
 pins and endpoints taken from flat timing. The table gives the figures of the
 layout that is handed over (P-11 pass, F-8 frame, T-13 top), at SS unless
-stated. Figures at the SRAM pins rest on the abstract SRAM views and are
-estimates.
+stated, from the sign-off and flat timing runs of ``runs/twelfth_pass.rst``
+and from ``make clock-hold-report`` on the same databases
+(``doc/clock_hold_report.rst``). Figures at the SRAM pins rest on the
+abstract SRAM views and are estimates.
 
 ==========================================  ==========================  ============
 figure                                      measured                    limit
